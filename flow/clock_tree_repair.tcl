@@ -144,6 +144,13 @@ foreach entry $::macro_clock_pins {
 }
 global_connect
 detailed_placement
+
+# scan chains
+# Stitched now that each flop's clock leaf is known, so that a chain stays on one leaf for as
+# long as it can.
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets on the built tree

@@ -1,7 +1,5 @@
 # Before the clock tree
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
-
 # clock wire estimate
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5 and above, where a wire
 # has 19, and the stock figure would make the builder buffer far more than it needs.

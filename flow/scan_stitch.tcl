@@ -1,4 +1,4 @@
-# Scan chains by placement
+# Scan chains by placement and clock leaf, stitched once the clock tree is built
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -91,7 +91,7 @@ proc flop_count {units} {
   return $count
 }
 
-# Split units, sorted from south to north, into parts of equal flop count.
+# Split units, in the order given, into parts of equal flop count.
 proc split_units {units parts} {
   set total [flop_count $units]
   set result {}
@@ -108,26 +108,65 @@ proc split_units {units parts} {
   return $result
 }
 
-# A chain in bands of equal count from south to north, east along the even bands and west along
-# the odd ones, so that it starts and ends at the west edge beside its ports.
-proc band_order {units bands} {
+# The clock net at a unit's first flop: a leaf of the built tree.
+proc unit_leaf {unit} {
+  return [[[lindex $unit 3 0] findITerm CLK] getNet]
+}
+
+# Units in bands of equal flop count from south to north, east along the even bands and west
+# along the odd ones, taken a clock leaf at a time. The flops of one leaf stay together, so that a
+# link crosses between leaves only once a leaf: a link between leaves sees their skew, and at the
+# fast corner that can exceed a flop's clock-to-output, which costs hold buffers in every such
+# link. Leaves are placed by the mean of their units; within a leaf the units run in the band's
+# direction.
+proc leaf_order {units bands} {
+  set leaves [dict create]
+  foreach unit $units {
+    dict lappend leaves [[unit_leaf $unit] getName] $unit
+  }
+  set leaf_units {}
+  dict for {name members} $leaves {
+    set x 0.0
+    set y 0.0
+    set flops {}
+    foreach unit $members {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+      lappend flops {*}[lindex $unit 3]
+    }
+    set count [llength $members]
+    # the fourth field counts the flops for split_units; the fifth keeps the units
+    lappend leaf_units [list [expr {$x / $count}] [expr {$y / $count}] $name $flops $members]
+  }
+  set leaf_units [lsort -real -index 1 [lsort -index 2 $leaf_units]]
   set ordered {}
   set index 0
-  foreach band [split_units $units $bands] {
+  foreach band [split_units $leaf_units $bands] {
     set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
-    foreach unit [lsort -real $direction -index 0 [lsort -index 2 $band]] {
-      lappend ordered {*}[lindex $unit 3]
+    foreach leaf [lsort -real $direction -index 0 [lsort -index 2 $band]] {
+      lappend ordered {*}[lsort -real $direction -index 0 [lsort -index 2 [lindex $leaf 4]]]
     }
     incr index
   }
   return $ordered
 }
 
+proc unit_flops {units} {
+  set flops {}
+  foreach unit $units {
+    lappend flops {*}[lindex $unit 3]
+  }
+  return $flops
+}
+
 # clk chains
-# Sixteen horizontal strips of equal flop count, south to north, each one chain.
+# One order over all clk leaves in 32 bands, cut into 16 chains of equal flop count, so that
+# each chain covers about two bands and starts and ends at the west edge beside its ports. A cut
+# falls between units, so no chain ends on a synchronizer's first stage.
 set chains {}
-foreach strip [split_units [units_of [dict get $domain clk] $second_of] 16] {
-  lappend chains [list clk [band_order $strip 2]]
+set order [leaf_order [units_of [dict get $domain clk] $second_of] 32]
+foreach part [split_units $order 16] {
+  lappend chains [list clk [unit_flops $part]]
 }
 
 # ring_clk chain
@@ -135,7 +174,7 @@ foreach strip [split_units [units_of [dict get $domain clk] $second_of] 16] {
 set ring_units [units_of [dict get $domain ring_clk] $second_of]
 set ys [lsort -real [lmap unit $ring_units {lindex $unit 1}]]
 set bands [expr {2 * max(1, round(([lindex $ys end] - [lindex $ys 0]) / 12.0))}]
-lappend chains [list ring_clk [band_order $ring_units $bands]]
+lappend chains [list ring_clk [unit_flops [leaf_order $ring_units $bands]]]
 
 # Put a buffer of the given master at a port's pin, on the core side.
 proc port_buffer {name master bterm} {

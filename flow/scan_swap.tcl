@@ -2,7 +2,7 @@
 
 # ASAP7's scan_replace fails, so every flop is replaced here by its scan twin with the same clock
 # edge, drive and Vt. The scan flops have only QN: a flop with Q gets an inverter behind QN to keep
-# the function. SE goes to scan_en now; SI stays open until the chains are stitched by location.
+# the function. SE goes to scan_en now; SI stays open until the chains are stitched after the clock tree.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
