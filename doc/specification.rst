@@ -689,6 +689,15 @@ Each macro input and output is registered beside the macro, and each link
 port is registered. No combinational path runs from a link input to a link
 output.
 
+``rsp_ready`` is the one link input that does not go straight into a
+register. At the edge where a beat leaves, the output register must already
+load the next one, so ``rsp_ready`` selects between holding and loading the
+output register and moves the buffer's read pointer and fill count. That
+logic is a few gates deep and fans out to the 272 output flops, within the
+611 ps that the router leaves after its input delay. A registered copy would need a second output stage
+behind a multiplexer, which breaks the rule that link outputs come from a
+register, or a lost cycle on every stall.
+
 =============================  ==============  ==============================================
 Ports                          External delay  Left inside the block
 =============================  ==============  ==============================================
