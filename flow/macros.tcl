@@ -66,7 +66,10 @@ foreach entry [macros_of fakeram_256x128] {
 # channel regions
 # Placed freely, a pair's bank input and read capture registers drifted up to 80 um toward the
 # trunk and into the next channel. An inclusive region keeps the cells under the pair's own
-# hierarchy in its channel; other cells and repair buffers may still go there.
+# hierarchy in its channel; other cells and repair buffers may still go there. The netlist is
+# flat, so only registers keep that hierarchy in their names. The gates that feed nothing but one
+# pair's registers and banks join the pair's group too: left out, they were placed up to 90 um
+# west of their registers, and global route overflowed over the banks (run r08).
 proc hierarchy_of {a b} {
   set i 0
   while {[string index $a $i] eq [string index $b $i]} { incr i }
@@ -74,6 +77,7 @@ proc hierarchy_of {a b} {
   return [string range $common 0 [string last . $common]]
 }
 set core_uy [$core yMax]
+set ::channel_of [dict create]
 dict for {pair banks} $pairs {
   lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks] west east
   set region [odb::dbRegion_create $block channel_$pair]
@@ -89,6 +93,67 @@ dict for {pair banks} $pairs {
     }
   }
   utl::report "Channel $pair region holds $members cells of $prefix"
+  dict set ::channel_of $prefix $group
+}
+
+# The channel group of everything that a cell drives, or "" when it drives anything else.
+proc fanout_group {inst} {
+  if {[dict exists $::fanout_memo $inst]} {
+    return [dict get $::fanout_memo $inst]
+  }
+  dict set ::fanout_memo $inst ""
+  set group ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set load [$sink getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} {
+        set load_group ""
+        dict for {prefix channel} $::channel_of {
+          if {[string first $prefix [$load getName]] == 0} {
+            set load_group $channel
+          }
+        }
+      } else {
+        set load_group [fanout_group $load]
+      }
+      if {$load_group eq "" || ($group ne "" && $load_group ne $group)} {
+        return ""
+      }
+      set group $load_group
+    }
+  }
+  dict set ::fanout_memo $inst $group
+  return $group
+}
+
+set ::fanout_memo [dict create]
+set joined [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] || [$inst getGroup] ne "NULL"} continue
+  set group [fanout_group $inst]
+  if {$group ne ""} {
+    $group addInst $inst
+    dict incr joined [$group getName]
+  }
+}
+dict for {prefix group} $::channel_of {
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set region_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+  utl::report [format "Channel group %s: %d gates that drive only its registers and banks, %.0f of %.0f um2 (%.0f%%)" \
+    [$group getName] [dict get $joined [$group getName]] $area $region_area [expr {100.0 * $area / $region_area}]]
 }
 
 # put buffer
