@@ -4,7 +4,7 @@ Protocol and pipeline models
 Two Murphi models check the ordering rules of the block before and alongside
 the RTL. ``model/protocol.m`` describes the messages between the sources and
 the block. ``model/pipeline.m`` describes the scoreboard pipeline cycle by
-cycle, from the ingress decode register to the response port. Both are small
+cycle, from the ingress decode stage to the response port. Both are small
 on purpose: two sources and two granules, so two banks, are the smallest size
 at which a get, a put and a fence of different sources can meet on one
 granule and one bank.
@@ -71,10 +71,12 @@ none) on the request link and drives ``rsp_ready``. Every register then takes
 its next value from the current state, as in the RTL. The model holds these
 stages and tables:
 
-- ingress decode register, with the queue credits of each source (two per
-  source, the two head registers)
-- compare register, the registered arriving get or fence, compared with every
-  valid entry and with the entry allocated in the same cycle
+- ingress decode stage, which takes a put only when ``sb_can_alloc`` is high
+  and a get or fence only when its source has queue credit (two per source,
+  the two head registers)
+- decode register, which holds either a put (``alloc_valid``), allocated in
+  that cycle, or a get or fence (``cmd_valid``), compared in that cycle with
+  every valid entry
 - scoreboard of two entries: valid, source, range, pending granule count,
   waiter count, allocation and retire pointers, youngest unretired put of
   each source
@@ -85,18 +87,81 @@ stages and tables:
 - issue stage: the read beat takes its bank first, the drain's granules take
   free banks, and an urgent drain granule takes the bank from the read beat,
   which waits one cycle
+- put buffer latency, which keeps a put's writes from the issue stage for two
+  cycles after its allocation
 - drain of the oldest put with granules left, one beat of two lanes, granted
   lane by lane in arrival order, with its wait counter
 - response buffer of two beats, with ``rsp_ready`` from the environment
 
+The decode stage and the compare follow ``rgr_ingress`` and
+``rgr_scoreboard``. The ingress decodes one message a cycle into one set of
+registers, so ``alloc_valid`` and ``cmd_valid`` are never high together. A put
+decoded in cycle *n* is allocated at the end of cycle *n* + 1, and a get or
+fence decoded right behind it is compared in cycle *n* + 2, when the put is
+already a valid entry and the youngest put of its source. The compare
+therefore has no term for an entry allocated in the same cycle, and neither
+has the model. Because a put waits one cycle in the decode register before it
+takes its entry, ``sb_can_alloc`` looks at the entry after the allocation
+pointer while a put is in the decode register.
+
+The put drain follows ``rgr_putbuf`` as closely as the time limit allows. In
+the RTL the put buffer writes a put's header beat into its macro in the
+``alloc_valid`` cycle, reads it back and loads the drain register, so the
+first write can be granted four cycles after ``alloc_valid``. A get decoded
+right behind the put is compared one cycle after ``alloc_valid`` and passes
+the descriptor register, a head register and the pick register. If it is not
+held, it is granted its read in that same fourth cycle and takes the bank
+first. The model leaves out the descriptor register, so its get path is a
+cycle short, and it holds a put's writes back for two cycles after the
+allocation. The first write and the read of a get right behind the put then
+meet in one cycle, as in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after ``alloc_valid``
+     - RTL put
+     - RTL get right behind the put
+     - Model
+   * - 0
+     - header beat written to the put buffer
+     - decode stage
+     - get decoded
+   * - 1
+     - put-buffer read issued
+     - compare (``cmd_valid``)
+     - compare
+   * - 2
+     - macro read
+     - descriptor register
+     - head register
+   * - 3
+     - drain register loaded
+     - head register
+     - pick register, read and first write offered to the issue stage
+   * - 4
+     - first write offered to the issue stage
+     - pick register, read offered to the issue stage
+     -
+
+We read these cycles from the RTL and saw them in a directed simulation of
+the RTL outside the repository. It sent a put of granules 0 and 1 from
+source 1 and, in the next cycle, a get from source 0, once of granules 2 and
+3 and once of granules 0 and 1. The first get was granted its read in the
+cycle of the put's first write. The second was held and was granted its read
+five cycles after that write.
+
 Ghost fields, kept apart from the design state, record for every get how
 many older puts still have to write each of its granules, for every fence
 which puts of its source are still unwritten, and for every request how many
-earlier requests of its source are still unanswered. The checks are:
+earlier requests of its source are still unanswered. A get or fence counts
+every put decoded before it, whether that put has its entry yet or not, so
+the ghosts do not depend on the allocation timing. The checks are:
 
 - A get never reads a granule before the write of every older overlapping put
   to that granule has been granted.
 - Writes to one granule are granted in arrival order.
+- An entry is allocated only when it is invalid and its waiter count is zero.
 - An entry is never allocated while a get or fence in a head register holds
   its index.
 - Responses leave in request order for each source, and the beats of two
@@ -126,16 +191,19 @@ earlier requests of its source are still unanswered. The checks are:
      - 2 beats
    * - Drain wait before urgent
      - 1 cycle
+   * - Put buffer latency
+     - 2 cycles after allocation
    * - Put ranges
-     - granule 1, both granules
+     - both granules
    * - Get range
      - both granules (two beats)
 
 Results
 -------
 
-The figures come from ``make model`` on this machine (four threads). No
-model has been run at a larger size.
+The figures come from ``make model`` at the commit that adds this change, on
+this machine with four threads. Each model has 300 s, and the pipeline model
+uses 210 s of it. No model has been run at a larger size.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +216,49 @@ model has been run at a larger size.
    * - protocol
      - 4,909,326
      - 17,322,188
-     - 77 s
+     - 70 s
      - no error, no deadlock
    * - pipeline
+     - 15,380,904
+     - 62,294,652
+     - 210 s
+     - no error, no deadlock
+
+We also ran scratch copies of the pipeline model by hand, with the flags and
+the thread count of ``make model``, to see what the put ranges and the drain
+latency cost. None of them is in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - model before this change (put allocated from the decode stage,
+       same-cycle compare term, no put buffer latency, puts of granule 1 or
+       both)
      - 10,662,504
      - 49,539,596
-     - 160 s
-     - no error, no deadlock
+     - 142 s
+     - no error
+   * - this model with puts of granule 1 alone as well
+     - 55,648,656
+     - 237,311,452
+     - 778 s
+     - no error, past the limit
+   * - this model without the put buffer latency
+     - 5,456,024
+     - 22,668,868
+     - 68 s
+     - no error
+
+The put buffer latency nearly triples the state count, most likely because
+every put now spends two more cycles in the scoreboard while gets and fences
+arrive behind it. With puts of granule 1 alone as well the model had explored
+about 31 million states at 300 s, so those puts are left out (see
+Weaknesses).
 
 Decisions taken in the models
 -----------------------------
@@ -167,22 +271,9 @@ below, and the RTL should take the same one or the model must change.
   answer. A one-beat get reads all its granules in one cycle, so the
   protocol model reads them together, but a put's granules land one by one,
   so a get can return one granule old and the other new.
-- **Same-cycle compare.** The get is registered once more after the ingress
-  decode register before the compare. The ingress decodes one message at a
-  time, so every put that arrived before the get is already a valid entry
-  when the get is compared. The entry allocated in the same cycle is always
-  a put that arrived after the get. The get then holds on that younger put.
-  The order rule allows this, but it costs the get the drain time of a put
-  it need not wait for. The model keeps the term, which the plan stated when
-  the model was written. The RTL has dropped it, since its ingress registers
-  the allocation and the get in the same stage and never both in one cycle,
-  so the model holds some gets longer than the design does. The model has
-  not been run without the term.
 - **Waiter count at allocation.** Allocation does not write the waiter
-  count, which is zero by the allocation rule. A get held on the entry
-  allocated in the same cycle increments the count in that cycle, and a
-  clearing write would lose the increment and let the entry be reallocated
-  under the get.
+  count, as in the RTL. The count is zero by the allocation rule, and the
+  model asserts this at every allocation.
 - **Retire and compare in one cycle.** The compare sees the entry still
   valid, holds on it and increments its waiter count. The get is ready in the
   next cycle, and the entry stays out of allocation until the get is picked.
@@ -196,7 +287,7 @@ below, and the RTL should take the same one or the model must change.
   the first head whose hold is clear. If that head lacks credit the scheduler
   picks nothing until the credit has built up. A head still held by the
   scoreboard is passed over. The pointer moves to the source after the one
-  picked.
+  picked. The RTL differs in where the pointer rests meanwhile (see below).
 - **Credit and beat size.** In the pipeline model a response beat carries one
   granule, so a get of two granules is two beats and needs both credits,
   while a fence needs one. With two granules this is the only way for gets
@@ -210,8 +301,9 @@ Findings and bench cases
 ------------------------
 
 Neither model found a counterexample to the specification's rules at the
-sizes above. The points below are behaviour that the bench should pin down,
-because a plausible RTL choice breaks it.
+sizes above, within the limits that Weaknesses gives. The points below are
+behaviour that the bench should pin down, because a plausible RTL choice
+breaks it.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +336,78 @@ because a plausible RTL choice breaks it.
        third fence from one source. The fences return error 1, 0 and 1.
      - ``test=errors``
 
+Differences from the RTL
+------------------------
+
+The pipeline model follows the RTL in the decode stage, the compare and the
+allocation. It still differs from the RTL in these points, most of them
+because a register stage was left out to keep the state space small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - RTL
+     - Model
+   * - Put drain latency
+     - The put buffer writes the header beat, reads it back from its macro
+       and loads the drain register, so a put's first write is granted four
+       cycles after ``alloc_valid`` at the earliest (``rgr_putbuf``).
+     - A put's writes wait two cycles after its allocation, so the first one
+       is granted three cycles after ``alloc_valid`` at the earliest. The get
+       path is a cycle short as well (next row), so the two meet in the same
+       cycle as in the RTL.
+   * - Descriptor register
+     - The compare result loads the descriptor register, and the waiter
+       count rises one cycle later. Meanwhile the entry named there is kept
+       from allocation.
+     - The compare result goes straight to the head registers, and the
+       waiter count rises at the same edge.
+   * - Hold clear
+     - A held head becomes eligible one cycle after ``sb_valid`` of its
+       entry falls, and never in its first cycle in the head register.
+     - A held head is eligible in the cycle after its entry retires.
+   * - Releases at the pick
+     - ``hold_release`` and ``q_release`` are registered, so the waiter count
+       drops one cycle after the pick and the queue credit is usable two
+       cycles after it.
+     - The waiter count drops at the pick, and the queue credit is usable in
+       the next cycle.
+   * - Round-robin pointer
+     - When the first eligible head lacks credit, or the pick register is
+       full, the pointer moves to that head and stays there.
+     - The pointer stays where it was, and the next scan starts from it
+       again.
+   * - Write count
+     - ``wr_done`` reaches the scoreboard one cycle after the grant.
+     - The pending count drops at the grant.
+
+All but the round-robin pointer make the model faster than the RTL at that
+point, so a bug that needs the RTL's longer delays is out of the model's
+reach. The path from a put's last write to the read of a get held on it is
+the clearest case. The model grants that read three cycles after the write,
+and the RTL five cycles after it in the simulation above.
+
+Weaknesses
+----------
+
+Every put and every get covers both granules, so every put overlaps every
+get and the range compare is exercised only at full overlap. A compare that
+ignored the ranges, or that held a get on the youngest valid entry instead
+of the youngest overlapping one, would pass this model. Every drain beat also
+has both lanes, so a beat with lane 1 absent is not checked. Puts of granule
+1 alone take the model to 55,648,656 states and 778 s (see Results), well
+past the 300 s limit, so puts of one granule are left out and this part of
+the check is unmet. Partial overlaps are checked only at the message level,
+by the protocol model, which has puts of granule 0, granule 1 and both.
+
+The put buffer latency is what lets the model see a missed hold. In scratch
+copies with the latency set to zero, a get that holds on no entry (2,284,240
+states, 35 s), a fence that holds on no entry (2,818,648 states, 41 s) and a
+put allocated one cycle late (6,777,904 states, 87 s) all passed. The drain
+then always wrote before a get or fence behind the put was issued. The
+latency is tied to the RTL's put buffer and must change with it.
+
 What is left out
 ----------------
 
@@ -252,13 +416,13 @@ What is left out
   abstract flags), and sizes above two sources and two granules.
 - Protocol model: gets of a single granule, gets answered in error, more
   than two gets and fences in flight over both sources.
-- Pipeline model: the get queue macros (the two head registers are the whole
-  queue), the descriptor register between the compare and the head
-  registers, the fixed grant-to-beat latency (one cycle here, equal for reads
-  and writes), gets of one granule, puts of granule 0 alone, errors and the
-  sticky flag, and a drain wait of four cycles (one here). The cuts were
-  needed to finish within five minutes. The deadlock check stops traffic and
-  holds ``rsp_ready`` high, so it shows that every accepted request is then
+- Pipeline model: the register stages listed under Differences from the RTL,
+  the get queue macros (the two head registers are the whole queue), the
+  fixed grant-to-beat latency (one cycle here, equal for reads and writes),
+  gets of one granule, puts of one granule, errors and the sticky flag,
+  and a drain wait of four cycles (one here). The cuts were needed to finish
+  within five minutes. The deadlock check stops traffic and holds
+  ``rsp_ready`` high, so it shows that every accepted request is then
   answered. It does not show that a request is answered under an environment
   that keeps sending and lowers ``rsp_ready`` at chosen cycles, so starvation
   in the round robin is left to the back-pressure run.
@@ -266,8 +430,11 @@ What is left out
 Planted bugs
 ------------
 
-Each model was run once with a bug planted in a scratch copy, to show that
-its checks can fail. Neither bug is in the repository.
+Each bug below was planted in a scratch copy of a model and run by hand with
+the flags of ``make model`` and a 300 s limit, to show whether the checks can
+fail. None is in the repository. The pipeline rows were run against the
+model of this change. The protocol row was run when that model was written
+and has not been repeated.
 
 .. list-table::
    :header-rows: 1
@@ -282,13 +449,38 @@ its checks can fail. Neither bug is in the repository.
        older one writes and retires, and the get returns its value instead
        of the younger put's.
    * - pipeline
-     - ``sb_can_alloc`` ignores the waiter count.
-     - ``entry reallocated while a descriptor waits on it`` after 5 cycles: a
-       put of source 0 takes entry 0, a fence of source 0 holds on it as it
-       retires, a put of source 1 takes entry 1, and a second put of source
-       0 takes entry 0 while the fence still waits in its head register.
+     - A get holds on no entry.
+     - ``get read a granule before an older put wrote it`` after 6 cycles
+       (691 states): a put of source 1 and, right behind it, a get of source
+       0. The get is granted its read of granule 0 in the cycle of the put's
+       first write and takes the bank first.
    * - pipeline
-     - The scheduler asks for one credit more than the get's beats.
-     - ``deadlock`` after 4 cycles: one two-beat get is accepted, traffic
-       stops, and the get waits at its head for a third credit that never
-       comes.
+     - A fence holds on no entry.
+     - ``fence answered before its source's puts were written`` after 6
+       cycles (32,416 states): a put of source 1 and, right behind it, a fence
+       of source 1, which is issued in the cycle of the put's first write.
+   * - pipeline
+     - The put is allocated one cycle later than the get or fence behind it
+       is compared, and the compare has no same-cycle term.
+     - ``get read a granule before an older put wrote it`` after 6 cycles
+       (8,864 states): a put of source 1 and, right behind it, a get of
+       source 0, which is compared before the put has its entry.
+   * - pipeline
+     - ``sb_can_alloc`` looks at the allocation pointer even while a put is
+       in the decode register.
+     - ``entry allocated while in use`` after 5 cycles (4,339 states): a put
+       of source 1 and two of source 0 arrive back to back. The third is
+       accepted because entry 1 is free, although the second is taking it,
+       and is then allocated entry 0, which the first still holds.
+   * - pipeline
+     - The scheduler asks for one credit more than the head's beats.
+     - ``deadlock`` after 3 cycles and a stop (7,569 states): a two-beat get
+       of source 0 is accepted, traffic stops, and the get waits at its head
+       for a third credit that never comes.
+   * - pipeline
+     - ``sb_can_alloc`` ignores the waiter count.
+     - ``entry allocated while in use`` after 9 cycles (23,651 states): a put
+       of source 1 takes entry 0, gets of sources 1 and 0 hold on it, it
+       retires, a put of source 0 takes entry 1, the get of source 0 is
+       picked, and a second put of source 0 takes entry 0 while the get of
+       source 1 still waits on it.

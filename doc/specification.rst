@@ -717,13 +717,19 @@ Protocol models
 
 Two Murphi models, one of the message protocol and one of the scoreboard
 pipeline cycle by cycle, are run by ``make model`` outside CI at two sources,
-two granules and two scoreboard entries. Neither found a counterexample. The
-protocol model reached 4,909,326 states in 77 s and the pipeline model
-10,662,504 states in 160 s, with no error and no deadlock. The models decided
-that a get may return each granule old or new on its own, that allocation
-leaves the waiter count alone, and that nothing after the head registers may
-use ``hold_index``, because the count drops at the pick. The pipeline model
-still compares with an entry allocated in the same cycle, which the RTL does
-not need, and it leaves out the descriptor register between the compare and
-the heads. Protocol and pipeline models (Results, Decisions taken in the
-models) gives the details.
+two granules and two scoreboard entries. Neither found a counterexample. In
+``make model`` at the commit that adds this change, the protocol model
+reached 4,909,326 states in 70 s and the pipeline model 15,380,904 states in
+210 s, with no error and no deadlock. The models decided that a get may
+return each granule old or new on its own, that allocation leaves the waiter
+count alone, and that nothing after the head registers may use
+``hold_index``, because the count drops at the pick. The pipeline model
+allocates a put from the decode register as the RTL does, so its compare has
+no term for an entry allocated in the same cycle. It leaves out the
+descriptor register between the compare and the heads, and it holds a put's
+writes back for two cycles after allocation, so that the first write meets
+the read of a get right behind the put in the same cycle as in the RTL. It
+has puts of both granules only, because puts of one granule take it past the
+300 s limit, and partial overlaps are therefore checked only by the protocol
+model. Protocol and pipeline models (Results, Differences from the RTL,
+Weaknesses) gives the details.

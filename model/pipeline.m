@@ -15,6 +15,11 @@ const
   WAITERS: 7;
   AHEAD: 7;
 
+  -- The RTL drains a put four cycles after alloc_valid at the earliest. Two
+  -- cycles here give the same meeting with a get right behind the put, because
+  -- the model also leaves out the descriptor register on the get path.
+  DRAIN_DELAY: 2;
+
 type
   source_t: 0..SOURCES-1;
   granule_t: 0..GRANULES-1;
@@ -27,6 +32,7 @@ type
   waiters_t: 0..WAITERS;
   ahead_t: 0..AHEAD;
   wait_t: 0..URGENT_WAIT;
+  delay_t: 0..DRAIN_DELAY;
   put_count_t: 0..ENTRIES;
   op_t: enum { OP_NONE, OP_GET, OP_PUT, OP_FENCE };
 
@@ -52,6 +58,7 @@ type
     pending: pending_t;
     waiters: waiters_t;
     unwritten: array [granule_t] of boolean;
+    drain_delay: delay_t;
   end;
 
   beat_t: record
@@ -61,7 +68,7 @@ type
   end;
 
 var
-  -- ingress decode register
+  -- ingress decode stage
   ingress_valid: boolean;
   ingress_kind: op_t;
   ingress_source: source_t;
@@ -70,7 +77,13 @@ var
   ingress_failed: boolean;
   queue_credit: array [source_t] of queue_credit_t;
 
-  -- compare stage, the registered arriving get or fence
+  -- decoded put (alloc_valid)
+  alloc_valid: boolean;
+  alloc_source: source_t;
+  alloc_first: granule_t;
+  alloc_last: granule_t;
+
+  -- decoded get or fence (cmd_valid), compared in this stage
   compare_source: source_t;
   compare: descriptor_t;
 
@@ -170,6 +183,19 @@ begin
     end;
   end;
   return index;
+end;
+
+-- sb_can_alloc, which looks past the entry that a decoded put takes this cycle
+function can_alloc(): boolean;
+var
+  index: entry_t;
+begin
+  if alloc_valid then
+    index := next_entry(alloc_index);
+  else
+    index := alloc_index;
+  end;
+  return !entries[index].valid & entries[index].waiters = 0;
 end;
 
 -- ghost updates on a granted write
@@ -281,7 +307,8 @@ var
   stop: boolean;
   candidate: descriptor_t;
 
-  alloc: boolean;
+  put_accept: boolean;
+  query_accept: boolean;
   alloc_at: entry_t;
   hold: boolean;
   hold_at: entry_t;
@@ -333,6 +360,9 @@ begin
 
   -- drain beat offered to the issue stage
   drain_valid := drain_entry_valid();
+  if drain_valid then
+    drain_valid := entries[drain_entry()].drain_delay = 0;
+  end;
   urgent := drain_wait = URGENT_WAIT;
   for g: granule_t do
     drain_wants[g] := false;
@@ -381,11 +411,14 @@ begin
     end;
   end;
 
-  -- allocation from the ingress register
-  alloc := ingress_valid & ingress_kind = OP_PUT &
-           !entries[alloc_index].valid & entries[alloc_index].waiters = 0;
+  -- decode decisions from the current state
+  put_accept := ingress_valid & ingress_kind = OP_PUT & can_alloc();
+  query_accept := ingress_valid & ingress_kind != OP_PUT & queue_credit[ingress_source] > 0;
+
+  -- allocation checks
   alloc_at := alloc_index;
-  if alloc then
+  if alloc_valid then
+    assert !entries[alloc_at].valid & entries[alloc_at].waiters = 0 "entry allocated while in use";
     for s: source_t do
       for h: head_t do
         assert !(heads[s][h].valid & heads[s][h].hold & heads[s][h].hold_index = alloc_at)
@@ -394,7 +427,10 @@ begin
     end;
   end;
 
-  -- compare stage: every valid entry, then the entry allocated in this cycle
+  -- compare with the valid entries
+  -- The ingress decodes a put or a get or fence in a cycle, never both, so an
+  -- earlier put is already a valid entry here and the compare needs no term
+  -- for an entry allocated in the same cycle.
   hold := false;
   if compare.valid then
     if compare.kind = OP_GET & !compare.failed then
@@ -406,18 +442,10 @@ begin
         end;
         position := next_entry(position);
       end;
-      if alloc & overlaps(ingress_first, ingress_last, compare.first, compare.last) then
-        hold := true;
-        hold_at := alloc_at;
-      end;
     elsif compare.kind = OP_FENCE then
       if youngest_valid[compare_source] then
         hold := true;
         hold_at := youngest_index[compare_source];
-      end;
-      if alloc & ingress_source = compare_source then
-        hold := true;
-        hold_at := alloc_at;
       end;
     end;
   end;
@@ -479,6 +507,7 @@ begin
     undefine entries[retire_index].last;
     undefine entries[retire_index].pending;
     undefine entries[retire_index].unwritten;
+    undefine entries[retire_index].drain_delay;
     for s: source_t do
       if youngest_valid[s] & youngest_index[s] = retire_index then
         youngest_valid[s] := false;
@@ -526,57 +555,81 @@ begin
     undefine compare_source;
   end;
 
-  -- ingress register
-  if ingress_valid then
-    if ingress_kind = OP_PUT then
-      if alloc then
-        entries[alloc_at].valid := true;
-        entries[alloc_at].source := ingress_source;
-        entries[alloc_at].first := ingress_first;
-        entries[alloc_at].last := ingress_last;
-        entries[alloc_at].pending := ingress_last - ingress_first + 1;
-        for g: granule_t do
-          entries[alloc_at].unwritten[g] := covers(ingress_first, ingress_last, g);
-        end;
-        youngest_valid[ingress_source] := true;
-        youngest_index[ingress_source] := alloc_at;
-        alloc_index := next_entry(alloc_index);
-        ingress_valid := false;
-      end;
-    elsif queue_credit[ingress_source] > 0 then
-      queue_credit[ingress_source] := queue_credit[ingress_source] - 1;
-      compare.valid := true;
-      compare.kind := ingress_kind;
-      compare.failed := ingress_failed;
-      compare_source := ingress_source;
-      compare.ahead := outstanding[ingress_source];
-      assert outstanding[ingress_source] < AHEAD "order ghost overflow";
-      outstanding[ingress_source] := outstanding[ingress_source] + 1;
-      if ingress_kind = OP_GET & !ingress_failed then
-        compare.first := ingress_first;
-        compare.last := ingress_last;
-        for g: granule_t do
-          compare.must_wait[g] := 0;
-          if covers(ingress_first, ingress_last, g) then
-            for i: entry_t do
-              if entries[i].valid & entries[i].unwritten[g] then
-                compare.must_wait[g] := compare.must_wait[g] + 1;
-              end;
-            end;
-          end;
-        end;
-      end;
-      if ingress_kind = OP_FENCE then
-        for i: entry_t do
-          compare.own_puts[i] := entries[i].valid & entries[i].source = ingress_source &
-                                 (entries[i].unwritten[0] | entries[i].unwritten[GRANULES - 1]);
-        end;
-      end;
-      ingress_valid := false;
+  -- put buffer latency
+  for i: entry_t do
+    if entries[i].valid & entries[i].drain_delay > 0 then
+      entries[i].drain_delay := entries[i].drain_delay - 1;
     end;
   end;
 
-  -- The skid register lets a new request in whenever the decode register empties.
+  -- allocation
+  if alloc_valid then
+    entries[alloc_at].valid := true;
+    entries[alloc_at].source := alloc_source;
+    entries[alloc_at].first := alloc_first;
+    entries[alloc_at].last := alloc_last;
+    entries[alloc_at].pending := alloc_last - alloc_first + 1;
+    entries[alloc_at].drain_delay := DRAIN_DELAY;
+    for g: granule_t do
+      entries[alloc_at].unwritten[g] := covers(alloc_first, alloc_last, g);
+    end;
+    youngest_valid[alloc_source] := true;
+    youngest_index[alloc_source] := alloc_at;
+    alloc_index := next_entry(alloc_index);
+  end;
+  alloc_valid := false;
+  undefine alloc_source;
+  undefine alloc_first;
+  undefine alloc_last;
+
+  -- decode into alloc_valid or cmd_valid
+  -- The ghosts of a get or fence count every put decoded before it, whether
+  -- allocated yet or not, so they do not depend on the timing being checked.
+  if put_accept then
+    alloc_valid := true;
+    alloc_source := ingress_source;
+    alloc_first := ingress_first;
+    alloc_last := ingress_last;
+    ingress_valid := false;
+  elsif query_accept then
+    queue_credit[ingress_source] := queue_credit[ingress_source] - 1;
+    compare.valid := true;
+    compare.kind := ingress_kind;
+    compare.failed := ingress_failed;
+    compare_source := ingress_source;
+    compare.ahead := outstanding[ingress_source];
+    assert outstanding[ingress_source] < AHEAD "order ghost overflow";
+    outstanding[ingress_source] := outstanding[ingress_source] + 1;
+    if ingress_kind = OP_GET & !ingress_failed then
+      compare.first := ingress_first;
+      compare.last := ingress_last;
+      for g: granule_t do
+        compare.must_wait[g] := 0;
+        if covers(ingress_first, ingress_last, g) then
+          for i: entry_t do
+            if entries[i].valid & entries[i].unwritten[g] then
+              compare.must_wait[g] := compare.must_wait[g] + 1;
+            end;
+          end;
+          if alloc_valid & covers(alloc_first, alloc_last, g) then
+            compare.must_wait[g] := compare.must_wait[g] + 1;
+          end;
+        end;
+      end;
+    end;
+    if ingress_kind = OP_FENCE then
+      for i: entry_t do
+        compare.own_puts[i] := entries[i].valid & entries[i].source = ingress_source &
+                               (entries[i].unwritten[0] | entries[i].unwritten[GRANULES - 1]);
+      end;
+      if alloc_valid & alloc_source = ingress_source then
+        compare.own_puts[alloc_index] := true;
+      end;
+    end;
+    ingress_valid := false;
+  end;
+
+  -- The skid buffer lets a new request in whenever the decode stage empties.
   if !ingress_valid then
     undefine ingress_kind;
     undefine ingress_source;
@@ -598,7 +651,7 @@ end;
 
 function quiet(): boolean;
 begin
-  return !ingress_valid & !compare.valid & !pick.valid & !engine.valid & buffer_count = 0 &
+  return !ingress_valid & !alloc_valid & !compare.valid & !pick.valid & !engine.valid & buffer_count = 0 &
          (forall s: source_t do outstanding[s] = 0 end) &
          (forall i: entry_t do !entries[i].valid end);
 end;
@@ -611,7 +664,7 @@ begin
     return true;
   end;
   if ingress_kind = OP_PUT then
-    return !entries[alloc_index].valid & entries[alloc_index].waiters = 0;
+    return can_alloc();
   end;
   return queue_credit[ingress_source] > 0;
 end;
@@ -623,7 +676,7 @@ ruleset op: op_t; s: source_t; first: granule_t; last: granule_t; failed: boolea
     first <= last &
     (op = OP_NONE -> s = 0 & first = 0 & last = 0 & !failed) &
     (op = OP_GET -> first = 0 & last = GRANULES - 1) &
-    (op = OP_PUT -> last = GRANULES - 1) &
+    (op = OP_PUT -> first = 0 & last = GRANULES - 1) &
     (op != OP_NONE -> ingress_frees()) &
     (ready -> buffer_count > 0) &
     (draining -> op = OP_NONE & (ready = (buffer_count > 0)) & !quiet()) &
@@ -660,6 +713,10 @@ begin
   undefine ingress_first;
   undefine ingress_last;
   undefine ingress_failed;
+  alloc_valid := false;
+  undefine alloc_source;
+  undefine alloc_first;
+  undefine alloc_last;
   empty_descriptor(compare);
   undefine compare_source;
   for i: entry_t do
