@@ -163,7 +163,10 @@ check_scan: $(FLOW_DIR)/6_final.gds
 	CHECK_DESIGN=$(FLOW_RESULTS)/6_final.odb CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 		openroad -no_init -no_splash -exit scripts/check_scan.tcl
 
-# pictures of the routed layout
+# pictures of the routed layout, and of congestion at global route
 final_picture: $(FLOW_DIR)/6_final.gds
 	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
 		$(abspath scripts/final_picture.tcl) > $(FLOW_DIR)/logs/6_final_picture.log 2>&1
+	cd $(FLOW_DIR) && RGR_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -threads $(FLOW_CORES) $(abspath scripts/congestion_picture.tcl) \
+		> $(FLOW_DIR)/logs/5_congestion_picture.log 2>&1
