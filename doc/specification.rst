@@ -563,8 +563,8 @@ Die size
 
 The floorplan script sizes the die from the synthesized netlist for 53%
 utilization, counting cells and macros against the core area. The cell area
-below is that of the netlist synthesized in r04 at ``SB_DEPTH`` 24 (49,139
-cells). The macro areas come from the kit's abstracts.
+below is that of the netlist synthesized from the frozen RTL (49,562 cells,
+runs r07 to r09). The macro areas come from the kit's abstracts.
 
 =============================================  ==========
 Item                                           Area (um2)
@@ -572,16 +572,17 @@ Item                                           Area (um2)
 eight banks, 8 x 16.72 x 84.0                  11,236
 four put-buffer files, 4 x 8.36 x 28.0         936
 two get-queue files, 2 x 8.36 x 33.6           562
-standard cells (r04 synthesis)                 7,032
-total                                          19,766
-core at 53%                                    37,294
+standard cells                                 7,068
+total                                          19,802
+core at 53%                                    37,362
 =============================================  ==========
 
 The script keeps the core 2.16 um inside the die on every side and makes the
-die, not the core, 4:1. For r04 that gives a core of about 392 um from west
-to east and 95 um from south to north, in a die of 397.4 x 99.4 um. Placement
-adds taps and repair buffers, which is why r04 placed 55,623 instances from
-49,139 synthesized cells.
+die, not the core, 4:1. That gives a core of 393.12 x 95.04 um in a die of
+397.44 x 99.36 um, or 39,489.6 um2. This outline is the recorded die area of
+the block, and a later change to it needs a reason from a run. Placement adds
+taps and repair buffers, which is why the design places about 56,900
+instances from 49,562 synthesized cells.
 
 Regions
 -------

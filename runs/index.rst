@@ -19,16 +19,23 @@ r04   ``SB_DEPTH`` 24                         placement   +148.6    0         n/
 r05   clock tree and global route on r04      GRT (2)     -209 (3)  n/r       -81     0         n/r    n/r         67,050     73,001
 r06   clock gates moved to their registers    placement   -51.5     -672.8    n/r     0         n/r    n/r         49,749     n/r
 r07   ``rsp_ready`` kept out of gate enables  placement   +146.6    0         n/r     n/r       n/r    n/r         50,957     56,908
+r08   chains stitched by clock leaf on r07    GRT (4)     -0.2 (3)  n/r       +3.4    19,018    n/r    n/r         n/r        n/r
+r09   channel groups; first full pass         sign-off    +12.8     0         -31.5   0         0      9,143       60,499     66,450
 ====  ======================================  ==========  ========  ========  ======  ========  =====  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
 the figure that sizes the core. (2) stopped in hold repair at global route.
 (3) propagated clocks, slow corner, placement parasitics; hold at the fast
 corner. r05 and r06 share one record, "r05: first clock tree and global route".
+(4) stopped in global route, still overflowing after 15 extra iterations. From
+r09 on, the figures are sign-off's on the routed database: setup at SS, hold
+at the worst corner (FF), DRC markers judged by sign-off, and cell area and
+counts of the final netlist without taps and fillers.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
-specification's 2.4%.
+specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
+114.7 mW, the power of the power-virus run on the routed netlist.
 
 RTL checks
 ==========
