@@ -734,3 +734,14 @@ has puts of both granules only, because puts of one granule take it past the
 300 s limit, and partial overlaps are therefore checked only by the protocol
 model. Protocol and pipeline models (Results, Differences from the RTL,
 Weaknesses) gives the details.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c04800a, the last change to ``rtl/``, which kept
+``rsp_ready`` out of the response buffer's clock-gate enables after run r05.
+The first full pass (r09) found nothing that calls for another RTL change: the
+bench passes all 16 items, coverage is 99.7% of lines and 99.8% of branches,
+and sign-off's gate simulation, equivalence and RTL checks pass on the routed
+netlist. A later RTL change needs a reason from a run report, a design review
+finding or a failing test, and its commit names that reason.

@@ -10,7 +10,7 @@ queues in two register files and a put buffer in four more. Configuration,
 status and memory BIST sit on a register ring with its own 100 MHz clock. The
 block is one flat ASAP7 design, `rgr`, at 900 MHz.
 
-![placement, run r04](runs/pictures/r04_place.png)
+![routed layout, run r09](runs/pictures/r09_final.png)
 
 The documents in doc/ are the Kelowna-RGR specification, the interface
 description (ports, registers and ordering rules), the power grid, the
@@ -19,43 +19,48 @@ lists every run.
 
 ## Status
 
-The design has been placed and taken through the clock tree into global
-route, not detail-routed, and is **not signed off**. The RTL is not frozen
-yet. `make signoff` exists but has not been run end to end.
+The design has been taken through the whole flow to GDS and run through the
+full sign-off once (run r09). It is **not signed off**: the verdict was
+SIGNOFF FAIL, and each miss stands in signoff/pending.
+
+The RTL is frozen at commit c04800a. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | +148.6 ps setup slack after placement, ideal clocks | r04, 28e475f |
-| Port registers against the mean clock arrival | within 30 ps | -18.4 to +19.1 ps after the tree | r05, 649c0dd |
-| Hold at FF | met | -74.6 ps after the tree with 13,763 hold buffers, mostly on scan links (open) | r05, 649c0dd |
-| Setup after the tree | met | -257.7 ps on `rsp_ready` into the response buffer's clock-gate enables (r05); RTL changed, tree not rerun (open) | r05, 649c0dd |
-| Scan shift mode at 100 MHz | met | not run | |
-| SLVT share of cells | at most 25% | 6.1% after placement | r04, 28e475f |
-| Outline | 4:1, no pins north or south | 397.4 x 99.4 um die, 431 pins west, 274 east | r04, 28e475f |
-| Starting utilization | 53% | 53.00% | r04, 28e475f |
-| Size | about 48,000 placed instances | 55,623 (5,937 taps), at the smallest allowed scoreboard depth, 24 | r04, 28e475f |
-| Signal routing | up to M7 | M2 to M7 set, not routed | |
-| Static IR drop at virus power | at most 2.4% a rail | 1.63% VDD, 1.68% VSS at placement, estimated 69 mW | r04, 28e475f |
-| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, 28e475f |
-| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, 28e475f |
-| Memory BIST in simulation | passes | passes on RTL, final netlist not built | bench test=bist |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | +12.8 ps setup slack after routing | r09, 2bc97ed |
+| Hold at every corner | met | -31.5 ps at FF on 33 endpoints (open) | r09, 2bc97ed |
+| Scan shift mode at 100 MHz | met | +26.9 ps setup at SS, hold as in the functional mode | r09, 2bc97ed |
+| Port registers against the mean clock arrival | within 55.6 ps | up to 65.2 ps, 4 of 880 registers (open) | r09, 2bc97ed |
+| Clock-pin slew at TT | at most 60 ps | 143.6 ps on 8 pins (open) | r09, 2bc97ed |
+| Slew of signal pins | at most 320 ps | 458 pins over at SS (open) | r09, 2bc97ed |
+| SLVT share of cells | at most 25% | 5.99% of the final cells | r09, 2bc97ed |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east | r09, 2bc97ed |
+| Starting utilization | 53% | 53.00% | r09, 2bc97ed |
+| Size | about 48,000 placed instances | 66,450 after finishing (14 macros, 5,937 taps, 60,499 cells), from 49,562 synthesized cells at the smallest allowed scoreboard depth, 24 | r09, 2bc97ed |
+| Signal routing | up to M7 | M2 to M7, no DRC or LVS miss in sign-off | r09, 2bc97ed |
+| Static IR drop at virus power | at most 2.4% a rail | 2.65% VDD, 2.41% VSS at 114.7 mW (open) | r09, 2bc97ed |
+| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, c04800a |
+| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, c04800a |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r09, 2bc97ed |
+| Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, c04800a |
 
-The placement figures rest on the kit's typical-only SRAM views and are
+The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
 timing and no second timer is run.
 
 Open items, in the order we plan to take them:
 
-- After the tree, `rsp_ready` missed setup into the response buffer's
-  clock-gate enables (r05). The RTL now keeps it out of the enables, and
-  placement is back at +146.6 ps (r07), but the tree has not been run again.
-- Scan chains are ordered by place only, so neighbours hang on different clock
-  leaves and hold repair needs about 14,000 buffers (r05).
-- The response buffer's slots spill from the back region into the bank array.
-- Detailed routing, GDS, the full sign-off run and our own checks on the final
-  netlist have not been run.
+- Hold misses after routing, and signal slew on long lane nets over the banks.
+- Four port registers on late leaves, and eight clock pins of the response
+  buffer with slow edges.
+- IR drop around the put-buffer register files.
+- `scan_out` is unknown after reset on the final netlist, because each chain
+  ends on a register without a reset. Our own four-state reset simulation
+  fails there.
 - A core reset during BIST clears `segment_lost` although the march has
   overwritten part of the segment (design review DR-17, documented, not fixed).
+- The pipeline model covers puts of both granules only.
 
 ## Tools
 
@@ -74,6 +79,7 @@ Verilog and the `signoff` command, which is the project's sign-off. Only a
 | `make place_report` | slack, Vt mix, congestion and pictures of the placement |
 | `make ir-place` | static IR drop at placement with the bump sources |
 | `make cts`, `make grt`, `make route`, `make gds` | the later flow stages, each keyed on its inputs' content |
+| `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
 | `make signoff` | every stage to GDS, `signoff run signoff/rgr.toml` and our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) |
 | `make model` | the Murphi models (outside CI) |
 
