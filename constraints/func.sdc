@@ -66,11 +66,13 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous and feed only the reset synchronizers. The zero input
-# delay only makes check_setup see them clocked; the bound runs from the pin and keeps each
-# synchronizer's first stage near the west edge. Hold means nothing for an asynchronous input.
+# delay only makes check_setup see them clocked. Once the tree is built, that delay counts from the
+# mean clock arrival (about 500 ps at SS), and the bound ignores only the capture clock's latency,
+# so a bound of one core period leaves about 600 ps from the pin to the synchronizer's first
+# stage, which keeps it near the west edge. Hold means nothing for an asynchronous input.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 600 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings

@@ -158,12 +158,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(RGR_FLOW_SDC)
 
-# The flow SDC times scan_en at the core clock, where its tree of 13,000 loads cannot meet what
-# the port budget leaves, and repair would spend itself there. scan_en changes only in shift,
-# whose 10 ns period less the 4 ns input delay leaves 6 ns, so the flow takes that bound from
-# here on. Its hold check stays.
-set_max_delay 6000 -from [get_ports scan_en]
-
 # setup and hold at both corners
 # The scan links between leaves of different arrival take most of the hold buffers, about 12,000,
 # which is more than the default cap of a fifth of the instances.

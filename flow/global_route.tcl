@@ -5,3 +5,8 @@
 # at 29% and 36% use overall. Those two layers keep 20% instead.
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M6 0.20
+
+# Clock nets stay on M4 to M7. The tree was built and repaired with clock wires estimated on M5,
+# and routed on M2 and M3 instead, a leaf net of the r09 tree took 86 ps and 255 ps of slew, which
+# left 37 hold misses of up to 35 ps after repair at global route.
+set_routing_layers -signal M2-M7 -clock M4-M7
