@@ -26,7 +26,7 @@ endef
 
 FLOW_SETTINGS = $(FLOW_DONT_USE) | $(SB_DEPTH) | $(FLOW_ARGS)
 
-.PHONY: synth floorplan place place_report check_floorplan cts grt route final gds final_timing final_picture \
+.PHONY: synth floorplan place place_report check_floorplan cts grt route eco final gds final_timing final_picture \
 	check_scan FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -34,6 +34,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 final gds: $(FLOW_DIR)/6_final.gds
 
 # synthesis
@@ -136,13 +137,27 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# final report, extraction and GDS with the SRAMs as black boxes
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_route.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/final_report.tcl,$(FLOW_SETTINGS),end)
+# repair on the routed database, from its own extraction at both corners
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl,$(FLOW_SETTINGS),finishing)
 
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
+	rm -f $@
+	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/5_route.odb
+	RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb $(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco
+	grep '^ECO' $(FLOW_DIR)/logs/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_eco.odb $@
+
+# final report, extraction and GDS with the SRAMs as black boxes
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/final_report.tcl,$(FLOW_SETTINGS),end)
+
+# The flow's finishing steps start from 5_route.odb, which the repaired database replaces.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 	rm -f $@
 	$(ORFS_LATE) clean_finish
+	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish
 	$(ORFS_LATE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
