@@ -13,8 +13,8 @@ proc extract_for_corners {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -45,26 +45,14 @@ proc net_pins {} {
 set pins_before [net_pins]
 
 # repair
-# Filler cells go first, so that new and resized cells find room. Placed cells are locked, so
-# that legalization moves only what repair added or resized.
+# Filler cells go first, so that new and resized cells find room. Legalization may move a few
+# neighbours too; their nets count as changed below and are routed again.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 
 # The router keeps a net's old wires unless they go.
