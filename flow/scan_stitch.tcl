@@ -159,6 +159,19 @@ proc unit_flops {units} {
   return $flops
 }
 
+# The last register of a chain drives scan_out in every mode. A data register without a reset
+# would leave the port unknown after reset, so the nearest single register with a synchronous
+# reset (named $_SDFF by synthesis) moves from its place near the end to the end.
+proc end_on_reset {units} {
+  for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+    set unit [lindex $units $index]
+    if {[llength [lindex $unit 3]] == 1 && [string match {*$_SDFF*} [[lindex $unit 3 0] getName]]} {
+      return [concat [lreplace $units $index $index] [list $unit]]
+    }
+  }
+  error "scan_stitch: no register with a reset in a chain of [llength $units] units"
+}
+
 # clk chains
 # One order over all clk leaves in 32 bands, cut into 16 chains of equal flop count, so that
 # each chain covers about two bands and starts and ends at the west edge beside its ports. A cut
@@ -166,7 +179,7 @@ proc unit_flops {units} {
 set chains {}
 set order [leaf_order [units_of [dict get $domain clk] $second_of] 32]
 foreach part [split_units $order 16] {
-  lappend chains [list clk [unit_flops $part]]
+  lappend chains [list clk [unit_flops [end_on_reset $part]]]
 }
 
 # ring_clk chain
@@ -174,7 +187,7 @@ foreach part [split_units $order 16] {
 set ring_units [units_of [dict get $domain ring_clk] $second_of]
 set ys [lsort -real [lmap unit $ring_units {lindex $unit 1}]]
 set bands [expr {2 * max(1, round(([lindex $ys end] - [lindex $ys 0]) / 12.0))}]
-lappend chains [list ring_clk [unit_flops [leaf_order $ring_units $bands]]]
+lappend chains [list ring_clk [unit_flops [end_on_reset [leaf_order $ring_units $bands]]]]
 
 # Put a buffer of the given master at a port's pin, on the core side.
 proc port_buffer {name master bterm} {
