@@ -137,27 +137,14 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
-# repair on the routed database, from its own extraction at both corners
-$(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl,$(FLOW_SETTINGS),finishing)
-
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
-	rm -f $@
-	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/5_route.odb
-	RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb $(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-		RUN_LOG_NAME_STEM=5_4_eco
-	grep '^ECO' $(FLOW_DIR)/logs/5_4_eco.log
-	cp $(FLOW_RESULTS)/5_eco.odb $@
-
 # final report, extraction and GDS with the SRAMs as black boxes
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/final_report.tcl,$(FLOW_SETTINGS),end)
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_route.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/final_report.tcl,$(FLOW_SETTINGS),end)
 
-# The flow's finishing steps start from 5_route.odb, which the repaired database replaces.
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 	rm -f $@
 	$(ORFS_LATE) clean_finish
-	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish
 	$(ORFS_LATE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
@@ -185,3 +172,17 @@ final_picture: $(FLOW_DIR)/6_final.gds
 	cd $(FLOW_DIR) && RGR_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash -threads $(FLOW_CORES) $(abspath scripts/congestion_picture.tcl) \
 		> $(FLOW_DIR)/logs/5_congestion_picture.log 2>&1
+
+# Repair on the routed database, from its own extraction at both corners. Not part of make gds:
+# in run r10 its detailed route reported 860,486 violations at 30% of the first pass, and it was
+# stopped. It writes 5_eco.odb and leaves the routed database alone.
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl,$(FLOW_SETTINGS),finishing)
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
+	rm -f $@
+	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/5_route.odb
+	RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb $(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		RUN_LOG_NAME_STEM=5_4_eco
+	grep '^ECO' $(FLOW_DIR)/logs/5_4_eco.log
+	cp $(FLOW_RESULTS)/5_eco.odb $@
