@@ -564,7 +564,7 @@ Die size
 The floorplan script sizes the die from the synthesized netlist for 53%
 utilization, counting cells and macros against the core area. The cell area
 below is that of the netlist synthesized from the frozen RTL (49,562 cells,
-runs r07 to r09). The macro areas come from the kit's abstracts.
+runs r07 to r10). The macro areas come from the kit's abstracts.
 
 =============================================  ==========
 Item                                           Area (um2)

@@ -21,6 +21,7 @@ r06   clock gates moved to their registers    placement   -51.5     -672.8    n/
 r07   ``rsp_ready`` kept out of gate enables  placement   +146.6    0         n/r     n/r       n/r    n/r         50,957     56,908
 r08   chains stitched by clock leaf on r07    GRT (4)     -0.2 (3)  n/r       +3.4    19,018    n/r    n/r         n/r        n/r
 r09   channel groups; first full pass         sign-off    +12.8     0         -31.5   0         0      9,143       60,499     66,450
+r10   reset bounds, clock routes M4 to M7     sign-off    +15.5     0         -30.0   0         0      9,082       59,537     65,488
 ====  ======================================  ==========  ========  ========  ======  ========  =====  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -35,7 +36,8 @@ counts of the final netlist without taps and fillers.
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
 specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
-114.7 mW, the power of the power-virus run on the routed netlist.
+114.7 mW, the power of the power-virus run on the routed netlist, and on r10
+2.63% on VDD and 2.40% on VSS at 114.6 mW.
 
 RTL checks
 ==========

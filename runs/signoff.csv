@@ -1,0 +1,23 @@
+name,figure,value
+rgr,bench_get_latency_cycles,12
+rgr,bench_stream_all_sources_gbps,28.803
+rgr,bench_stream_gbps,28.803
+rgr,bench_stream_one_source_gbps,28.803
+rgr,bench_virus_bank_busy_pct,43.6
+rgr,bench_virus_put_stall_pct,0.3
+rgr,bench_virus_req_busy_pct,99.7
+rgr,bench_virus_rsp_busy_pct,99.8
+rgr,bench_virus_window_ns,2888.6
+rgr,cell_area_um2,9082.25
+rgr,core_area_um2,37362.1
+rgr,die_area_um2,39489.6
+rgr,excepted_endpoints,320
+rgr,exceptions,14
+rgr,hold_slack_ns,-0.030048
+rgr,max_delays_ns,1.111
+rgr,period_ns,1.111
+rgr,power_mw,114.568
+rgr,setup_slack_ns,0.015528
+rgr,synth_cells,49562
+rgr,timed_endpoints,55215
+rgr,wire_length_um,647763

@@ -10,7 +10,7 @@ queues in two register files and a put buffer in four more. Configuration,
 status and memory BIST sit on a register ring with its own 100 MHz clock. The
 block is one flat ASAP7 design, `rgr`, at 900 MHz.
 
-![routed layout, run r09](runs/pictures/r09_final.png)
+![routed layout, run r10](runs/pictures/r10_final.png)
 
 The documents in doc/ are the Kelowna-RGR specification, the interface
 description (ports, registers and ordering rules), the power grid, the
@@ -19,45 +19,52 @@ lists every run.
 
 ## Status
 
-The design has been taken through the whole flow to GDS and run through the
-full sign-off once (run r09). It is **not signed off**: the verdict was
-SIGNOFF FAIL, and each miss stands in signoff/pending.
+The design has been taken through the whole flow to GDS and the full
+sign-off twice (runs r09 and r10). It is **not signed off**: r10's verdict was
+SIGNOFF FAIL, and each miss stands in signoff/pending. runs/signoff.csv holds
+r10's figures.
 
 The RTL is frozen at commit c04800a. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | +12.8 ps setup slack after routing | r09, 2bc97ed |
-| Hold at every corner | met | -31.5 ps at FF on 33 endpoints (open) | r09, 2bc97ed |
-| Scan shift mode at 100 MHz | met | +26.9 ps setup at SS, hold as in the functional mode | r09, 2bc97ed |
-| Port registers against the mean clock arrival | within 55.6 ps | up to 65.2 ps, 4 of 880 registers (open) | r09, 2bc97ed |
-| Clock-pin slew at TT | at most 60 ps | 143.6 ps on 8 pins (open) | r09, 2bc97ed |
-| Slew of signal pins | at most 320 ps | 458 pins over at SS (open) | r09, 2bc97ed |
-| SLVT share of cells | at most 25% | 5.99% of the final cells | r09, 2bc97ed |
-| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east | r09, 2bc97ed |
-| Starting utilization | 53% | 53.00% | r09, 2bc97ed |
-| Size | about 48,000 placed instances | 66,450 after finishing (14 macros, 5,937 taps, 60,499 cells), from 49,562 synthesized cells at the smallest allowed scoreboard depth, 24 | r09, 2bc97ed |
-| Signal routing | up to M7 | M2 to M7, no DRC or LVS miss in sign-off | r09, 2bc97ed |
-| Static IR drop at virus power | at most 2.4% a rail | 2.65% VDD, 2.41% VSS at 114.7 mW (open) | r09, 2bc97ed |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | +15.5 ps setup slack after routing | r10, 184b8c8 |
+| Hold at every corner | met | -30.0 ps at FF on 300 endpoints (open) | r10, 184b8c8 |
+| Scan shift mode at 100 MHz | met | +526 ps setup at SS, hold as in the functional mode | r10, 184b8c8 |
+| Port registers against the mean clock arrival | within 55.6 ps | 54.3 ps | r10, 184b8c8 |
+| Clock-pin slew at TT | at most 60 ps | 86.6 ps on 10 pins (open) | r10, 184b8c8 |
+| Slew of signal pins | at most 320 ps | 375 pins over at SS (open) | r10, 184b8c8 |
+| SLVT share of cells | at most 25% | 6.09% of the final cells | r10, 184b8c8 |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east | r10, 184b8c8 |
+| Starting utilization | 53% | 53.00% | r10, 184b8c8 |
+| Size | about 48,000 placed instances | 65,488 after finishing (14 macros, 5,937 taps, 59,537 cells), from 49,562 synthesized cells at the smallest allowed scoreboard depth, 24 | r10, 184b8c8 |
+| Signal routing | up to M7 | M2 to M7, no DRC or LVS miss in sign-off | r10, 184b8c8 |
+| Static IR drop at virus power | at most 2.4% a rail | 2.63% VDD (open), 2.40% VSS at 114.6 mW | r10, 184b8c8 |
 | Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, c04800a |
 | First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, c04800a |
-| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r09, 2bc97ed |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r10, 184b8c8 |
 | Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, c04800a |
 
 The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
 timing and no second timer is run.
 
+The flow at the head of main differs from r10 in two places that have not
+been routed yet: each scan chain now ends on a register with a reset, and the
+repair stage on the routed database (`make eco`) is out of `make gds`,
+because its detailed route did not converge on r10.
+
 Open items, in the order we plan to take them:
 
-- Hold misses after routing, and signal slew on long lane nets over the banks.
-- Four port registers on late leaves, and eight clock pins of the response
-  buffer with slow edges.
-- IR drop around the put-buffer register files.
-- `scan_out` is unknown after reset on the final netlist, because each chain
-  ends on a register without a reset. Our own four-state reset simulation
-  fails there.
+- Hold misses after routing, mostly scan links across region edges, and a
+  repair stage on the routed database that routes clean.
+- Signal slew on long lane nets over the banks, and ten clock pins with slow
+  edges in the bank channels.
+- IR drop on VDD around the put-buffer register files.
+- `scan_out` was unknown after reset on the r10 netlist (our own reset
+  simulation). The stitch is fixed, and the fix passed on a tree database,
+  but not yet on a routed one.
 - A core reset during BIST clears `segment_lost` although the march has
   overwritten part of the segment (design review DR-17, documented, not fixed).
 - The pipeline model covers puts of both granules only.
@@ -79,6 +86,7 @@ Verilog and the `signoff` command, which is the project's sign-off. Only a
 | `make place_report` | slack, Vt mix, congestion and pictures of the placement |
 | `make ir-place` | static IR drop at placement with the bump sources |
 | `make cts`, `make grt`, `make route`, `make gds` | the later flow stages, each keyed on its inputs' content |
+| `make eco` | a repair on the routed database from its own extraction; not part of `make gds`, and its detailed route did not converge on r10 |
 | `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
 | `make signoff` | every stage to GDS, `signoff run signoff/rgr.toml` and our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) |
 | `make model` | the Murphi models (outside CI) |
