@@ -4,7 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design late_edit.odb late_start.sdc
 
 # The router writes its report after each pass, so that a try cut short still shows its markers.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_late_route_drc.rpt \
+source [file join [file dirname [info script]] .. flow route_retry.tcl]
+route_retry::run -output_drc $::env(REPORTS_DIR)/5_late_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/late_maze.log -drc_report_iter_step 1 -verbose 1 \
   {*}$::env(LATE_ROUTE_ARGS)
 filler_placement $::env(FILL_CELLS)

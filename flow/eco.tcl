@@ -47,6 +47,19 @@ proc net_pins {} {
 set instances_before [instance_state]
 set pins_before [net_pins]
 
+# port registers to the mean clock arrival
+# The changed clock nets keep the old parasitics until the estimate and sign-off's extraction
+# are read again; then every unchanged net has sign-off's parasitics and every changed one the
+# placement estimate.
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] eco_port_arrival.tcl]
+port_arrival::run
+estimate_parasitics -placement
+read_spef -corner slow $::env(RGR_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(RGR_ECO_SPEF_FAST)
+port_arrival::pass after 0
+report_state "after port arrival"
+
 # repair
 # Repair runs on the placement estimate for the nets it changes, with no incremental global
 # route: on r11's routed database the incremental route stopped in the first repair with
@@ -124,39 +137,8 @@ if {$open > 2 * $changed + 100} {
 }
 
 # detailed route
-# The router can stop on a pin without access point (DRT-1231) on a net that was not
-# touched. The router names the pin only in its log, so the log is kept. That net's wires
-# go too, and the router starts again.
-proc blocked_pins {log} {
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    lappend pins $pin
-  }
-  return $pins
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [blocked_pins $log]
-  if {$attempt > 2 || ![llength $pins]} {
-    error $message
-  }
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO: pin $pin of DRT-1231 not found"
-    }
-    destroy_wire [$iterm getNet]
-  }
-  utl::report "ECO: [llength $pins] nets without pin access ripped up, routing again"
-}
+source [file join [file dirname [info script]] route_retry.tcl]
+route_retry::run -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # fill and checks
 filler_placement $::env(FILL_CELLS)

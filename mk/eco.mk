@@ -49,7 +49,7 @@ $(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.t
 	test -f $@
 
 # detailed route, filler and supplies
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
 	rm -f $@
 	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' $(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
 		run RUN_SCRIPT=$(abspath eco/late_route.tcl) \
