@@ -271,6 +271,53 @@ foreach inst $leaf_buffers {
 }
 utl::report "LATE clock buffers: $split_count split, $move_count moved, $resize_count resized"
 
+# timing through the change
+# The moved, split and resized buffers move clock arrivals. As in the repair stage of the main
+# flow, every net that keeps its pins is timed on the start's sign-off extraction and every
+# changed one on the placement estimate; the port registers go back to the mean clock arrival,
+# then setup and hold are repaired. The repair's cells join the touched buffers, and the nets
+# whose pins changed join the changed nets.
+proc report_timing_state {label} {
+  utl::report [format "LATE timing %s: setup %.1f ps, hold %.1f ps, hold endpoints %d, slew misses %d" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+proc read_start_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(LATE_SPEF_SLOW)
+  read_spef -corner fast $::env(LATE_SPEF_FAST)
+}
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow eco_state.tcl]
+source [file join [file dirname [info script]] .. flow eco_port_arrival.tcl]
+source /opt/signoff/sdc.tcl
+read_start_parasitics
+report_timing_state "after the buffer edits"
+set instances_before [instance_state]
+set pins_before [net_pins]
+# The port step can remove a buffer and its output net, so the lists are kept by name meanwhile.
+set changed_names [lsort -unique [lmap net $changed_nets {$net getName}]]
+set touched_names [lsort -unique [lmap inst $touched_buffers {$inst getName}]]
+port_arrival::run
+read_start_parasitics
+port_arrival::pass after 0
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+report_timing_state "after repair"
+lassign [state_changes $instances_before $pins_before] repaired_insts repaired_nets
+set touched_buffers $repaired_insts
+foreach name $touched_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { lappend touched_buffers $inst }
+}
+set changed_nets $repaired_nets
+foreach name $changed_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { lappend changed_nets $net }
+}
+utl::report "LATE repair: [llength $repaired_insts] new or resized cells, [llength $repaired_nets] nets with changed pins"
+
 # Only the touched buffers move in legalization, so that no other cell of the routed design does.
 set locked {}
 foreach inst [$block getInsts] {
@@ -525,6 +572,6 @@ foreach net [lsort -unique [concat $blocked_nets $changed_nets]] {
   }
   incr rerouted
 }
-utl::report "LATE nets to reroute: $rerouted ([llength [lsort -unique $changed_nets]] clock nets of the changed buffers)"
+utl::report "LATE nets to reroute: $rerouted ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/late_edit.odb

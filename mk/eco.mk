@@ -37,13 +37,15 @@ $(LATE_WINDOW_FILE): $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR
 	python3 scripts/late_window.py choose --odb $(ECO_START) --out $@ $(START_SIGNOFF_OUT)
 
 # straps, leaf clock buffers and incremental global route
-$(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.tcl
+$(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.tcl flow/eco_state.tcl \
+		flow/eco_port_arrival.tcl $(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/late_start.odb
 	cp $(basename $(ECO_START)).sdc $(ECO_RESULTS)/late_start.sdc
 	cp $(LATE_WINDOW_FILE) $(ECO_RESULTS)/late_window.txt
-	LATE_WINDOW_FILE=$(ECO_RESULTS)/late_window.txt $(call ECO_ORFS,$(ECO_CORES)) run \
+	LATE_WINDOW_FILE=$(ECO_RESULTS)/late_window.txt LATE_SPEF_SLOW=$(abspath $(START_SIGNOFF_OUT))/parasitics/SS.spef \
+		LATE_SPEF_FAST=$(abspath $(START_SIGNOFF_OUT))/parasitics/FF.spef $(call ECO_ORFS,$(ECO_CORES)) run \
 		RUN_SCRIPT=$(abspath eco/late_change.tcl) RUN_LOG_NAME_STEM=5_5_late_change
 	grep '^LATE' $(ECO_DIR)/logs/5_5_late_change.log
 	test -f $@
