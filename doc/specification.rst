@@ -676,6 +676,17 @@ data inputs and gives the 218 ps read path more room to the read capture
 register. ``ring_clk`` has a small tree in the front region and is not
 balanced with ``clk``.
 
+The registers on port paths of ``clk`` must sit within 5% of the period
+(55.6 ps) of the mean clock arrival at all registers, at every corner. The
+repair stage on the routed database brings them back inside 40 ps at SS
+before it repairs setup and hold (``flow/eco_port_arrival.tcl``). A late
+port register's branch, the pin on the output of the lowest delay buffer on
+its clock path that the builder or the leaf balance added, moves to that
+buffer's input net, and a buffer left with no load is removed. A move may not
+take any port register of the branch past 40 ps early. Early port registers
+of one net share a new buffer on their clock pins, and an SRAM keeps its
+clock tap. The same step runs in the late change after its buffer edits.
+
 Power grid and IR drop
 ======================
 
@@ -815,6 +826,13 @@ cuts along its length is dropped, to avoid a sliver. On r10 the edit added
 route again (1,990 crossed by the new straps and 21 clock nets of the changed
 buffers, some of them both). The grid outside the window was left exactly as
 it was.
+
+Timing through the change: after the buffer edits, the change times every
+net that kept its pins on the start's sign-off extraction and every changed
+net on the placement estimate, brings the port registers back to the mean
+clock arrival as the repair stage does, and repairs setup and then hold with
+a 5 ps margin. The repair's cells are legalized with the changed buffers,
+and the nets whose pins changed are routed again.
 
 Sign-off of the change
 ----------------------

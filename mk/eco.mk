@@ -51,9 +51,12 @@ $(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.t
 	test -f $@
 
 # detailed route, filler and supplies
+# The repair stage's log of this build names the pins that stopped its route (DRT-1231).
+LATE_KNOWN_ROUTE_LOG ?= $(FLOW_DIR)/logs/5_4_eco.log
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
 	rm -f $@
-	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' $(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
+	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' LATE_KNOWN_ROUTE_LOG=$(LATE_KNOWN_ROUTE_LOG) \
+		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
 		run RUN_SCRIPT=$(abspath eco/late_route.tcl) \
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
