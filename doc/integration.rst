@@ -17,6 +17,14 @@ the port registers at SS (84.2 ps against 55.6 ps), as the run record "r12:
 clock tree judged on global route" explains. Every figure below will be
 replaced by that of the closing run.
 
+Run r13 is r12's routed database after the repair stage. Its sign-off moved
+the port registers of ``clk`` to within 47.3 ps of the mean at SS (mean
+506.1 ps), 34.1 ps at TT and 27.7 ps at FF, and left setup at -3.6 ps and
+hold at -4.8 ps at FF, but its layout fails the kit's rules (run record
+"r13: repair stage with the port-register step on r12"). No hand-off view
+was built from it, so the notes below keep r12's figures, from which the
+views were built.
+
 Outline and pins
 ================
 

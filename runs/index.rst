@@ -9,22 +9,23 @@ specification's uncertainty. Overflow is the global-route estimate that the
 placement report runs. Area is standard-cell area without taps. Runs r01 to
 r03 were made at ``SB_DEPTH`` 32 before the depth was chosen, r04 at 24.
 
-====  ======================================  ==========  ========  ========  ======  ========  =====  ==========  =========  ===========
-Run   Purpose                                 Stage       WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)  Cells      Instances
-====  ======================================  ==========  ========  ========  ======  ========  =====  ==========  =========  ===========
-r01   first placement, no channel regions     placement   +161.9    0         n/r     0         n/r    n/r         51,295     n/r
-r02   channel regions kept through DPL        failed DPL  n/r       n/r       n/r     n/r       n/r    n/r         n/r        n/r
-r03   regions for global placement only       placement   +167.4    0         n/r     unknown   n/r    7,326 (1)   52,652     59,262
-r04   ``SB_DEPTH`` 24                         placement   +148.6    0         n/r     0         n/r    7,032 (1)   49,672     55,623
-r05   clock tree and global route on r04      GRT (2)     -209 (3)  n/r       -81     0         n/r    n/r         67,050     73,001
-r06   clock gates moved to their registers    placement   -51.5     -672.8    n/r     0         n/r    n/r         49,749     n/r
-r07   ``rsp_ready`` kept out of gate enables  placement   +146.6    0         n/r     n/r       n/r    n/r         50,957     56,908
-r08   chains stitched by clock leaf on r07    GRT (4)     -0.2 (3)  n/r       +3.4    19,018    n/r    n/r         n/r        n/r
-r09   channel groups; first full pass         sign-off    +12.8     0         -31.5   0         0      9,143       60,499     66,450
-r10   reset bounds, clock routes M4 to M7     sign-off    +15.5     0         -30.0   0         0      9,082       59,537     65,488
-r11   grid, lanes, tree, scan order, DR-17    sign-off    -34.0     -61.2     -105.2  0         0      9,680       63,611     69,562
-r12   tree judged on global route             sign-off    -27.0     -102.3    -17.7   0         0      9,996       67,385     73,336
-====  ======================================  ==========  ========  ========  ======  ========  =====  ==========  =========  ===========
+====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
+Run   Purpose                                 Stage       WNS (ps)  TNS (ps)  Hold    Overflow  DRC     Area (um2)  Cells      Instances
+====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
+r01   first placement, no channel regions     placement   +161.9    0         n/r     0         n/r     n/r         51,295     n/r
+r02   channel regions kept through DPL        failed DPL  n/r       n/r       n/r     n/r       n/r     n/r         n/r        n/r
+r03   regions for global placement only       placement   +167.4    0         n/r     unknown   n/r     7,326 (1)   52,652     59,262
+r04   ``SB_DEPTH`` 24                         placement   +148.6    0         n/r     0         n/r     7,032 (1)   49,672     55,623
+r05   clock tree and global route on r04      GRT (2)     -209 (3)  n/r       -81     0         n/r     n/r         67,050     73,001
+r06   clock gates moved to their registers    placement   -51.5     -672.8    n/r     0         n/r     n/r         49,749     n/r
+r07   ``rsp_ready`` kept out of gate enables  placement   +146.6    0         n/r     n/r       n/r     n/r         50,957     56,908
+r08   chains stitched by clock leaf on r07    GRT (4)     -0.2 (3)  n/r       +3.4    19,018    n/r     n/r         n/r        n/r
+r09   channel groups; first full pass         sign-off    +12.8     0         -31.5   0         0       9,143       60,499     66,450
+r10   reset bounds, clock routes M4 to M7     sign-off    +15.5     0         -30.0   0         0       9,082       59,537     65,488
+r11   grid, lanes, tree, scan order, DR-17    sign-off    -34.0     -61.2     -105.2  0         0       9,680       63,611     69,562
+r12   tree judged on global route             sign-off    -27.0     -102.3    -17.7   0         0       9,996       67,385     73,336
+r13   repair stage with port step on r12      sign-off    -3.6      -3.6      -4.8    n/r       21,640  10,042      67,842     73,793
+====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
 the figure that sizes the core. (2) stopped in hold repair at global route.
@@ -34,7 +35,9 @@ corner. r05 and r06 share one record, "r05: first clock tree and global route".
 r09 on, the figures are sign-off's on the routed database: setup at SS, hold
 at the worst corner (FF), DRC markers judged by sign-off, and cell area and
 counts of the final netlist without taps and fillers. r11 and r12 were
-finished without the repair on the routed database.
+finished without the repair on the routed database; r13 is that repair on
+r12's routed database, and its DRC figure is sign-off's deck on the
+repair's own detailed route.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -42,7 +45,7 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 114.7 mW, the power of the power-virus run on the routed netlist, and on r10
 2.63% on VDD and 2.40% on VSS at 114.6 mW, and on r11, with the register
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
-1.84% on VSS at 119.8 mW.
+1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW.
 
 RTL checks
 ==========

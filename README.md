@@ -10,7 +10,7 @@ queues in two register files and a put buffer in four more. Configuration,
 status and memory BIST sit on a register ring with its own 100 MHz clock. The
 block is one flat ASAP7 design, `rgr`, at 900 MHz.
 
-![routed layout, run r12](runs/pictures/r12_final.png)
+![routed layout, run r13](runs/pictures/r13_final.png)
 
 The documents in doc/ are the Kelowna-RGR specification, the interface
 description (ports, registers and ordering rules), the integration notes for
@@ -19,66 +19,63 @@ review. The run table in runs/ lists every run.
 
 ## Status
 
-The design is **not signed off**. The latest full run, r12, was routed to 0
-DRC violations and read by the full sign-off with the verdict SIGNOFF FAIL (23
-checks passed). There is no release 1.0 yet: a release needs a clean-clone
-`make signoff` that reproduces this table and passes. Every open item stands
-below and, where sign-off reads it, in signoff/pending. The design review's
-DR-17 is fixed in the RTL, with its bench case in `test=bist`.
+The design is **not signed off**. The latest full sign-off, r13, read r12's
+routed database after the repair stage (`make eco`) with the verdict SIGNOFF
+FAIL (23 checks passed; failed routing, drc, lvs, slack and electrical, the
+last only on a pending row that no longer matched and is now removed). Its
+timing, clocks and IR are within 5 ps of closure and port skew is closed,
+but the repair stage's detailed route broke the layout that r12's own route
+had left clean. There is no release 1.0 yet: a release needs a clean-clone
+`make signoff` that reproduces this table and passes. The open items stand
+below; hold and the repair stage also stand in signoff/pending. The design
+review's DR-17 is fixed in the RTL, with its bench case in `test=bist`.
 
 The RTL is frozen at commit b6a8d6e (the DR-17 fix). From here on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | -27.0 ps setup slack on 7 endpoints (open) | r12, a5cb0b0 |
-| Hold at every corner | met | -17.7 ps at SS on 11 endpoints, -11.3 ps at FF on 21 (open) | r12, a5cb0b0 |
-| Scan shift mode at 100 MHz | met | +492 ps setup at SS, hold as in the functional mode | r12, a5cb0b0 |
-| Port registers against the mean clock arrival | within 55.6 ps | 84.2 ps, 36 of 889 registers over (open) | r12, a5cb0b0 |
-| Clock-pin slew at TT | at most 60 ps | 52.4 ps | r12, a5cb0b0 |
-| Slew of signal pins | at most 320 ps | 2 pins over at SS, at most 331.5 ps (open) | r12, a5cb0b0 |
-| SLVT share of cells | at most 25% | 6.29% of the final cells (our own check) | r12, a5cb0b0 |
-| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east | r12, a5cb0b0 |
-| Starting utilization | 53% | 53% at the floorplan (r11 and r12 share it), 61.3% after routing | r12, a5cb0b0 |
-| Size | about 48,000 placed instances | 73,336 after routing (14 macros, 5,937 taps, 67,385 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r12, a5cb0b0 |
-| Signal routing | up to M7 | M2 to M7, no DRC or LVS miss in sign-off | r12, a5cb0b0 |
-| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.75 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.88 mV at the first, (36.3, 16.1) um), at 119.8 mW | r12, a5cb0b0 |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | -3.6 ps setup slack on 1 endpoint (open) | r13, 130d4f1 |
+| Hold at every corner | met | -4.8 ps at FF on 5 endpoints, +6.3 ps at SS (open) | r13, 130d4f1 |
+| Scan shift mode at 100 MHz | met | +502.6 ps setup at SS, hold as in the functional mode | r13, 130d4f1 |
+| Port registers against the mean clock arrival | within 55.6 ps | 47.3 ps at SS, 34.1 at TT, 27.7 at FF | r13, 130d4f1 |
+| Clock-pin slew at TT | at most 60 ps | 52.0 ps | r13, 130d4f1 |
+| Slew of signal pins | at most 320 ps | 312.9 ps at SS, none over | r13, 130d4f1 |
+| SLVT share of cells | at most 25% | 6.25% of the final cells (our own check) | r13, 130d4f1 |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east | r13, 130d4f1 |
+| Starting utilization | 53% | 53% at the floorplan, 61.4% after routing | r13, 130d4f1 |
+| Size | about 48,000 placed instances | 73,793 after routing (14 macros, 5,937 taps, 67,842 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r13, 130d4f1 |
+| Signal routing | up to M7 | M2 to M7; r13 fails sign-off's deck (21,640 violations, 19,353 of them V1 enclosure by M2), its routing check (37,666 markers) and the GDS comparison (10 wires missing); r12's own route passed all three (open) | r13, 130d4f1 |
+| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.8 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.9 mW | r13, 130d4f1 |
 | Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e |
 | First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e |
-| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r12, a5cb0b0 |
-| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r12, a5cb0b0 |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r13, 130d4f1 |
+| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r13, 130d4f1 |
 | Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, b6a8d6e |
 
 The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
 timing and no second timer is run.
 
-r12 was finished without the repair on the routed database. Its flow is that
-of commit a5cb0b0 from the clock tree on, with r11's synthesis, floorplan and
-placement at the same keys (run record "r12: clock tree judged on global
-route").
+r13 is r12's routed database (synthesis to detailed route at the keys of
+commit a5cb0b0) after the repair stage of commit 130d4f1 (run record "r13:
+repair stage with the port-register step on r12").
 
 Open items, in the order we plan to take them:
 
-- Port skew. r12's tree, with its long nets cut and its leaves split, left
-  36 port registers more than 55.6 ps from the mean arrival (84.2 ps at the
-  engine rows of the issue stage). The tree needs a port-register balance
-  that pulls late leaves forward, not only early ones back.
-- Setup (-27.0 ps on 7 endpoints at SS) and hold (-17.7 ps on 11 endpoints at
-  SS, -11.3 ps on 21 at FF). These are the repair stage's work on the routed
-  database (`make eco`, part of `make gds`). On r12 it read sign-off's
-  slack exactly, repaired to +6.5 ps setup and +5.0 ps hold on its own
-  estimate (98 hold buffers, 221 nets to route), and its detailed route met
-  a pin without access point on an untouched net after two passes (1,130
-  and 524 violations). The retry took that net up and routed again; that
-  route had not ended when this was written. Each of its passes sweeps the
-  whole die, 16 to 19 minutes.
-- `make signoff` has not run as one command from a clean clone, and
-  `signoff run --record` has not run on r12, so runs/signoff.csv still holds
-  r10's figures and sign-off's `record` check fails.
-- Two signal pins at 331.5 ps against 320 ps.
+- The repair stage's detailed route. On a routed database the router rips up
+  and routes the whole die in its first three passes, stopped twice on scan
+  inputs without access point that the stage had not touched, then left
+  1,171 markers that it did not work on, and sign-off's deck rejects its
+  vias. The next try routes the repaired database from its guides with every
+  signal wire removed, as the flow's route stage does.
+- Setup (-3.6 ps, the response buffer's read path) and hold (-4.8 ps on 5
+  endpoints at FF). The repair stage read sign-off's slack to 0.1 ps; its
+  5 ps hold margin and the route's changes to the repaired nets left these.
+- `make signoff` has not run as one command from a clean clone.
 - The late grid and clock-tree change (`make late`) has run only as far as
-  its edit, on r10 and r11. Its route and sign-off have not run.
+  its edit, on r10, r11 and r12 without the repair stage. Its route and
+  sign-off have not run.
 - The hand-off views have been built from r10 and from r12 without the
   repair, not yet from a signed-off database.
 - The pipeline model covers puts of both granules only.
@@ -100,7 +97,7 @@ Verilog and the `signoff` command, which is the project's sign-off. Only a
 | `make place_report` | slack, Vt mix, congestion and pictures of the placement |
 | `make ir-place` | static IR drop at placement with the bump sources |
 | `make cts`, `make grt`, `make route`, `make gds` | the later flow stages, each keyed on its inputs' content |
-| `make eco` | the repair on the routed database from sign-off's own parasitics, part of `make gds`; on r12 it repaired on its own estimate and was still in its detailed route at the end of the session, so it has not yet finished a run (see Status) |
+| `make eco` | the repair on the routed database from sign-off's own parasitics, part of `make gds`: port registers back to the mean clock arrival, then setup and hold; its detailed route is still open (see Status) |
 | `make late` | the late grid and clock-tree change on the final database, with its own routed database and GDS; `make late_signoff` judges it with signoff/rgr_eco.toml |
 | `make handoff` | the hand-off views from the final database into build/handoff (GDS, abstract LEF, timing models per mode at SS, TT and FF, netlists, SPEF, SDC per mode, scan chains) |
 | `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
