@@ -68,8 +68,10 @@ foreach inst [$block getInsts] {
 }
 
 # Fillers go first, so that moved and added buffers find room. They come back after routing.
+# The guides come from one full global route at the end, as in the repair stage: with an
+# incremental global route open, the timing repair below stopped on r13's database with
+# GRT-0703 (a pin that no segment reaches), as the repair stage had on r11's.
 remove_fillers
-global_route -start_incremental
 
 # leaf clock buffers in the window
 proc clock_sinks {net} {
@@ -573,5 +575,5 @@ foreach net [lsort -unique [concat $blocked_nets $changed_nets]] {
   incr rerouted
 }
 utl::report "LATE nets to reroute: $rerouted ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
-global_route -end_incremental
+global_route -allow_congestion
 write_db $::env(RESULTS_DIR)/late_edit.odb
