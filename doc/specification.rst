@@ -851,8 +851,16 @@ moved 34 buffers and resized 12, added 32 straps on M5 and 17 on M6 for each
 rail and none on M7, and left 2,212 nets to route again. We have not checked
 why no M7 strap was added there.
 
-With these windows the change has been run on r10 and r11 only as far as the
-edited database and its incremental global route. The detailed route, the sign-off
+On r13's sign-off virus run the choice was pair 0 again (score 2.000, pair 2
+next at 1.588), whose channel reads 5.67 mV on VDD. The edit split 2 leaves,
+moved 18 buffers and resized 9, added 32 straps on M5 and 17 on M6 for each
+rail and none on M7, and after the timing step (216 new or resized cells,
++5.6 ps setup and +5.0 ps hold on its own timing) left 2,820 nets to route
+again. Two port registers stayed at +57.7 ps from the mean, beyond the
+55.6 ps limit, with no delay buffer on their clock path left to bypass.
+
+With these windows the change has been run on r10, r11 and r13 only as far
+as the edited database and its global route. The detailed route, the sign-off
 of the changed database and the window check have not run, so no timing or
 drop figure of the changed database exists yet. The clock-pin slew miss of
 r10 (86.6 ps at TT, against 60 ps) is on the leaf ``clkbuf_leaf_151_clk_regs``,
