@@ -74,8 +74,8 @@ Open items, in the order we plan to take them:
   5 ps hold margin and the route's changes to the repaired nets left these.
 - `make signoff` has not run as one command from a clean clone.
 - The late grid and clock-tree change (`make late`) has run only as far as
-  its edit, on r10, r11 and r12 without the repair stage. Its route and
-  sign-off have not run.
+  its edit, on r10, r11 and r13. On r13 it left two port registers 2.1 ps
+  beyond the port limit. Its route and sign-off have not run.
 - The hand-off views have been built from r10 and from r12 without the
   repair, not yet from a signed-off database.
 - The pipeline model covers puts of both granules only.
