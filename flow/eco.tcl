@@ -21,28 +21,7 @@ read_spef -corner fast $::env(RGR_ECO_SPEF_FAST)
 report_state before
 
 # placement and pins before repair
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] eco_state.tcl]
 
 set instances_before [instance_state]
 set pins_before [net_pins]
@@ -63,14 +42,14 @@ report_state "after port arrival"
 # repair
 # Repair runs on the placement estimate for the nets it changes, with no incremental global
 # route: on r11's routed database the incremental route stopped in the first repair with
-# GRT-0703 (a pin that no segment reaches). The guides for the changed nets come from a full
-# global route after legalization.
+# GRT-0703 (a pin that no segment reaches). The guides come from one global route after
+# legalization.
 remove_fillers
 repair_design
 repair_timing -setup -setup_margin 0
-# The hold margin here is smaller than at global route, since these are sign-off's own
-# parasitics; only the nets that the ECO reroutes change.
-repair_timing -hold -hold_margin 5
+# The hold margin covers what the route changes on the repaired paths: in r13 a 5 ps margin
+# on sign-off's parasitics left five misses of up to 4.8 ps at FF after the route.
+repair_timing -hold -hold_margin 10
 
 # legalize new and resized cells only
 # Every other cell is locked, so legalization can't push a routed neighbour off its wires.
@@ -99,46 +78,33 @@ if {$moved} {
   error "ECO: $moved locked cells moved in legalization"
 }
 
-# rip up changed nets
-# The router keeps a net's old wires unless they go.
-proc destroy_wire {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+# route
+# The whole design is routed again from one global route, as the route stage does. A detailed
+# route that kept r12's routed wires swept the whole die in its first three passes anyway,
+# stopped twice on scan inputs without access point that the repair had not touched, then left
+# 1,171 markers that 57 passes did not work on, and sign-off's deck found 21,640 violations in
+# its result, 19,353 of them V1 enclosures by M2 (run record r13).
+lassign [state_changes $instances_before $pins_before] changed_insts changed_nets
+set ripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr ripped
 }
-
-set changed 0
+utl::report "ECO: [llength $changed_insts] new or resized cells, [llength $changed_nets] nets with changed pins, $ripped nets routed again"
 set changed_file [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
-dict for {name terms} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
-  destroy_wire [$block findNet $name]
-  puts $changed_file $name
-  incr changed
+foreach net $changed_nets {
+  puts $changed_file [$net getName]
 }
 close $changed_file
 global_connect
-global_route -allow_congestion
-
-# A full reroute of a routed block takes over an hour, so the ECO stops if many more nets than
-# the changed ones have lost their wires.
-proc open_nets {} {
-  set open {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend open $net
-  }
-  return $open
-}
-set open [llength [open_nets]]
-utl::report "ECO: $changed nets changed by repair, $open nets to route"
-if {$open > 2 * $changed + 100} {
-  error "ECO: $open nets lost their wires for $changed changed by repair"
-}
-
-# detailed route
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -allow_congestion
 source [file join [file dirname [info script]] route_retry.tcl]
-route_retry::run -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+route_retry::run -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+utl::report "ECO: [regexp -all {violation type:} [read $stream]] router markers left"
+close $stream
 
 # fill and checks
 filler_placement $::env(FILL_CELLS)

@@ -188,6 +188,26 @@ floorplan targets hold (53.04% at the floorplan) and SLVT is 6.25% of
 file (60.7, 16.08) um and VSS 12.89 mV (1.84%) at the first (36.34, 16.08)
 um.
 
+Route from the guides, a scratch session
+========================================
+
+To see whether the repaired database routes clean when the router starts
+from guides alone, as the flow's route stage does, a scratch session read
+r13's repaired database, removed the filler cells and the wires of all
+69,035 signal nets, ran one global route with the flow's layers
+(``flow/routing_layers.tcl``) and then the flow's own detailed-route step
+(the platform's ``detail_route.tcl``) at eight threads, from 00:40 to 02:13.
+Its passes read 33,272, 6,601, 5,475, 293, 22, 5, 5 and 0 violations, in
+88 minutes, with a peak of 33.7 GB: the same course as r12's own route
+(32,406, 6,235, 5,206, 254, then single figures to 0, 84 minutes). That
+database was not extracted, finished or signed off, so neither its timing
+nor sign-off's deck has read it.
+
+The repair stage now does the same (flow/eco.tcl, after this record):
+every signal wire goes after the repair, and the stage routes from one
+global route. Its hold margin is 10 ps, since the 5 ps margin left five
+misses of up to 4.8 ps after the route. That version has not run yet.
+
 Not run
 =======
 
@@ -203,16 +223,12 @@ Noticed and left
 - The repair stage's route is the open item. Its detailed route on a routed
   database sweeps the whole die in its first three passes, stops on pins
   without access that it did not touch, and here left markers that it did
-  not work on and layout that sign-off's deck rejects. The next try routes
-  the repaired database from its guides with every signal wire removed,
-  as the flow's own route stage does.
+  not work on and layout that sign-off's deck rejects. Routed from guides
+  alone, the same database reached 0 markers in the scratch session above.
 - The port-register step moves a whole leaf of 16 flops when one of them is
   late, and the ingress data cluster (+45 to +57 ps) moved 38 ps as a
   whole, which cost 472 hold buffers. A step that moves only the flops
   beyond the limit and its margin would cost fewer.
-- flow/eco.tcl keeps its own copy of the snapshot procedures that
-  flow/eco_state.tcl now holds for the late change; it moves to the shared
-  file when the stage next runs, since it is the stage's key.
 - The port-balance buffer in flow/eco_port_arrival.tcl is made the way the
   tree's leaf balance makes its buffers (flow/clock_tree_repair.tcl), and
   ``duplicates`` lists the pair by shape. The tree's script is an input of

@@ -67,8 +67,10 @@ Open items, in the order we plan to take them:
   and routes the whole die in its first three passes, stopped twice on scan
   inputs without access point that the stage had not touched, then left
   1,171 markers that it did not work on, and sign-off's deck rejects its
-  vias. The next try routes the repaired database from its guides with every
-  signal wire removed, as the flow's route stage does.
+  vias. Routed from its guides with every signal wire removed, as the flow's
+  route stage does, the same repaired database reached 0 markers in a scratch
+  session (88 minutes); the stage now routes that way, with a 10 ps hold
+  margin, and has not run so yet.
 - Setup (-3.6 ps, the response buffer's read path) and hold (-4.8 ps on 5
   endpoints at FF). The repair stage read sign-off's slack to 0.1 ps; its
   5 ps hold margin and the route's changes to the repaired nets left these.
