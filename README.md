@@ -23,9 +23,9 @@ The design is **not signed off**. The latest full sign-off, r13, read r12's
 routed database after the repair stage (`make eco`) with the verdict SIGNOFF
 FAIL (23 checks passed; failed routing, drc, lvs, slack and electrical, the
 last only on a pending row that no longer matched and is now removed). Its
-timing, clocks and IR are within 5 ps of closure and port skew is closed,
-but the repair stage's detailed route broke the layout that r12's own route
-had left clean. There is no release 1.0 yet: a release needs a clean-clone
+setup and hold miss by less than 5 ps, and port skew, clock-pin slew, signal
+slew and IR pass, but the repair stage's detailed route broke the layout that
+r12's own route had left clean. There is no release 1.0 yet: a release needs a clean-clone
 `make signoff` that reproduces this table and passes. The open items stand
 below; hold and the repair stage also stand in signoff/pending. The design
 review's DR-17 is fixed in the RTL, with its bench case in `test=bist`.
@@ -72,8 +72,9 @@ Open items, in the order we plan to take them:
   session (88 minutes); the stage now routes that way, with a 10 ps hold
   margin, and has not run so yet.
 - Setup (-3.6 ps, the response buffer's read path) and hold (-4.8 ps on 5
-  endpoints at FF). The repair stage read sign-off's slack to 0.1 ps; its
-  5 ps hold margin and the route's changes to the repaired nets left these.
+  endpoints at FF). The repair stage's own extraction after its route read
+  sign-off's slack to 0.1 ps; the repair had left +5.0 ps of hold on its own
+  timing before the route.
 - `make signoff` has not run as one command from a clean clone.
 - The late grid and clock-tree change (`make late`) has run only as far as
   its edit, on r10, r11 and r13. On r13 it left two port registers 2.1 ps
