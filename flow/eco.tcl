@@ -46,7 +46,9 @@ report_state "after port arrival"
 # legalization.
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin 0
+# The setup margin covers the same route change: r13's repair left +6.5 ps on its own timing
+# and sign-off read -3.6 ps on the routed result.
+repair_timing -setup -setup_margin 10
 # The hold margin covers what the route changes on the repaired paths: in r13 a 5 ps margin
 # on sign-off's parasitics left five misses of up to 4.8 ps at FF after the route.
 repair_timing -hold -hold_margin 10
