@@ -831,8 +831,23 @@ Timing through the change: after the buffer edits, the change times every
 net that kept its pins on the start's sign-off extraction and every changed
 net on the placement estimate, brings the port registers back to the mean
 clock arrival as the repair stage does, and repairs setup and then hold with
-a 5 ps margin. The repair's cells are legalized with the changed buffers,
-and the nets whose pins changed are routed again.
+10 ps margins, the repair stage's. A port register still late after that
+step, with no delay buffer left on its clock path, moves alone to the input
+net of the buffer that clocks it, where that keeps it inside the step's
+40 ps window. The repair's cells are legalized with the changed buffers.
+
+Route of the change: every signal wire is removed and the whole design is
+routed again from one global route, as in the repair stage. The change
+still reports how many nets its straps cross and its edits touch. A detailed
+route that kept the other nets' wires left r13's repaired database with
+21,640 violations of sign-off's deck, while a route from the guides alone
+reached 0 router markers on the same database. The route is therefore not
+incremental, and takes as long as the main flow's detailed route.
+
+The new M7 pairs sit at a 2.7 um pitch from 2.35 um, halfway between the
+block's M7 pairs (2.7 um pitch from 1.0 um). Until r13 they were placed at
+a 5.4 um pitch from 3.7 um, on top of the block's own straps, and pdngen
+left every one of them out; that is why r11 and r13 got no M7 strap.
 
 Sign-off of the change
 ----------------------
@@ -848,8 +863,7 @@ On r11's sign-off virus run the choice was pair 0 (score 2.000, pair 2 next
 at 1.770), whose channel reads 5.30 mV on VDD. There the edit found 100 leaf
 buffers in the window and 4 of its 37 bins at 85% or more. It split 3 leaves,
 moved 34 buffers and resized 12, added 32 straps on M5 and 17 on M6 for each
-rail and none on M7, and left 2,212 nets to route again. We have not checked
-why no M7 strap was added there.
+rail and none on M7, and left 2,212 nets to route again.
 
 On r13's sign-off virus run the choice was pair 0 again (score 2.000, pair 2
 next at 1.588), whose channel reads 5.67 mV on VDD. The edit split 2 leaves,
@@ -858,6 +872,10 @@ rail and none on M7, and after the timing step (216 new or resized cells,
 +5.6 ps setup and +5.0 ps hold on its own timing) left 2,820 nets to route
 again. Two port registers stayed at +57.7 ps from the mean, beyond the
 55.6 ps limit, with no delay buffer on their clock path left to bypass.
+With the move of a single late register and the corrected M7 offset, a
+second edit on the same database moved both registers (the worst port
+register then at +29.1 ps on the edit's own timing) and added 32 M7 straps
+for VDD and 33 for VSS in the window.
 
 With these windows the change has been run on r10, r11 and r13 only as far
 as the edited database and its global route. The detailed route, the sign-off

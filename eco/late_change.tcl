@@ -297,15 +297,51 @@ read_start_parasitics
 report_timing_state "after the buffer edits"
 set instances_before [instance_state]
 set pins_before [net_pins]
+# A port register still late after the port step, with no delay buffer left on its clock path,
+# moves alone to the input net of the buffer that clocks it, when that keeps it inside the
+# window. On r13 the edit left two such registers at +57.7 ps, against sign-off's 55.6 ps.
+proc late_port_rehang {} {
+  set window $port_arrival::window
+  set arrivals [port_arrival::arrivals]
+  set sum 0.0
+  dict for {iterm arrival} $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  foreach iterm [port_arrival::port_registers] {
+    if {![dict exists $arrivals $iterm]} continue
+    set offset [expr {[dict get $arrivals $iterm] - $mean}]
+    if {$offset <= $window} continue
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set driver [lindex [port_arrival::clock_path $iterm] 0]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::report [format "LATE port register %s at %+.1f ps: its clock driver is no buffer, left" $name $offset]
+      continue
+    }
+    set delay [port_arrival::buffer_delay $driver]
+    if {$offset - $delay < -$window} {
+      utl::report [format "LATE port register %s at %+.1f ps: %s (%.1f ps) is too long to bypass, left" \
+        $name $offset [$driver getName] $delay]
+      continue
+    }
+    utl::report [format "LATE port register %s at %+.1f ps moves ahead of %s (%.1f ps)" \
+      $name $offset [$driver getName] $delay]
+    port_arrival::bypass $driver $iterm
+  }
+}
+
 # The port step can remove a buffer and its output net, so the lists are kept by name meanwhile.
 set changed_names [lsort -unique [lmap net $changed_nets {$net getName}]]
 set touched_names [lsort -unique [lmap inst $touched_buffers {$inst getName}]]
 port_arrival::run
+late_port_rehang
 read_start_parasitics
 port_arrival::pass after 0
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# The margins are the repair stage's: the full route after the edit moves slack by up to 10 ps
+# against the placement estimate (run record r13).
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 report_timing_state "after repair"
 lassign [state_changes $instances_before $pins_before] repaired_insts repaired_nets
 set touched_buffers $repaired_insts
@@ -337,7 +373,10 @@ global_connect
 
 # straps
 # The new pairs sit halfway between the existing ones on M5, M6 and M7. pdngen builds them over
-# the whole core as a second grid, and only the part inside the window is kept.
+# the whole core as a second grid, and only the part inside the window is kept. The block's M7
+# pairs stand at a 2.7 um pitch from 1.0 um and end at 2.184 um, so a new pair at 2.35 um keeps
+# 0.166 um to both neighbours. At a 5.4 um pitch from 3.7 um, as before, each new M7 strap lay
+# on a strap of the block, and pdngen left every one out (no M7 straps on r11 and r13).
 set old_boxes [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -354,7 +393,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name late -voltage_domains CORE
 add_pdn_stripe -grid late -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_stripe -grid late -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.2
-add_pdn_stripe -grid late -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 3.7
+add_pdn_stripe -grid late -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.35
 add_pdn_connect -grid late -layers {M2 M5}
 add_pdn_connect -grid late -layers {M5 M6}
 # V6 arrays need a cut pitch of 78 nm, or they break the deck's via spacing.
@@ -566,14 +605,19 @@ foreach net [$block getNets] {
 }
 utl::report "LATE nets crossed by the new straps: [llength $blocked_nets]"
 
-# The router keeps a net's old wires unless they go.
+utl::report "LATE nets that the change touches: [llength [lsort -unique [concat $blocked_nets $changed_nets]]] ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
+
+# Every signal wire goes, and the whole design is routed again from one global route, as in the
+# repair stage of the main flow. A detailed route that kept the other nets' wires left r13's
+# repaired database with 21,640 violations of sign-off's deck (run record r13), where a route
+# from the guides alone reached 0 router markers.
 set rerouted 0
-foreach net [lsort -unique [concat $blocked_nets $changed_nets]] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-utl::report "LATE nets to reroute: $rerouted ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
-global_route -allow_congestion
+utl::report "LATE nets routed again: $rerouted"
+source [file join [file dirname [info script]] .. flow routing_layers.tcl]
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_late_congestion.rpt
 write_db $::env(RESULTS_DIR)/late_edit.odb

@@ -29,16 +29,34 @@ late: $(ECO_DIR)/6_final.gds
 late_window: $(LATE_WINDOW_FILE)
 late_edit: $(ECO_RESULTS)/late_edit.odb
 
+# Each step reruns when the content of its inputs changes, as the stages of the main flow do;
+# the keys live outside the change's folder, which its first step empties. The flow's whole
+# configuration file and its settings are part of every key.
+LATE_KEYS = $(abspath $(FLOW_BUILD))/late_keys
+LATE_WINDOW_INPUTS = $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR)/VSS.voltage.csv \
+	$(START_SIGNOFF_OUT)/power/instances.tsv scripts/late_window.py
+LATE_EDIT_INPUTS = $(ECO_START) $(basename $(ECO_START)).sdc $(LATE_WINDOW_FILE) eco/late_change.tcl \
+	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl \
+	$(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
+LATE_ROUTE_INPUTS = $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
+
+$(LATE_KEYS)/window.key: $(LATE_WINDOW_INPUTS) FORCE
+	$(call flow_key,$@,$(LATE_WINDOW_INPUTS),$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
+	$(call flow_key,$@,$(LATE_EDIT_INPUTS),$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
+	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
+$(LATE_KEYS)/final.key: $(ECO_RESULTS)/5_route.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/5_route.odb,$(FLOW_SETTINGS),late change)
+
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
-$(LATE_WINDOW_FILE): $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR)/VSS.voltage.csv \
-		$(START_SIGNOFF_OUT)/power/instances.tsv scripts/late_window.py
+$(LATE_WINDOW_FILE): $(LATE_KEYS)/window.key
 	rm -f $@
 	python3 scripts/late_window.py choose --odb $(ECO_START) --out $@ $(START_SIGNOFF_OUT)
 
-# straps, leaf clock buffers and incremental global route
-$(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.tcl flow/eco_state.tcl \
-		flow/eco_port_arrival.tcl $(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
+# straps, leaf clock buffers, timing repair and one global route of the whole design
+$(ECO_RESULTS)/late_edit.odb: $(LATE_KEYS)/edit.key
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START) $(ECO_RESULTS)/late_start.odb
@@ -51,18 +69,16 @@ $(ECO_RESULTS)/late_edit.odb: $(ECO_START) $(LATE_WINDOW_FILE) eco/late_change.t
 	test -f $@
 
 # detailed route, filler and supplies
-# The repair stage's log of this build names the pins that stopped its route (DRT-1231).
-LATE_KNOWN_ROUTE_LOG ?= $(FLOW_DIR)/logs/5_4_eco.log
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
+$(ECO_RESULTS)/5_route.odb: $(LATE_KEYS)/route.key
 	rm -f $@
-	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' LATE_KNOWN_ROUTE_LOG=$(LATE_KNOWN_ROUTE_LOG) \
+	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
 		run RUN_SCRIPT=$(abspath eco/late_route.tcl) \
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
 
 # final report, extraction and GDS, as in the main flow
-$(ECO_DIR)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+$(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_*
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call ECO_ORFS,$(ECO_CORES)) do-finish
