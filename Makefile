@@ -12,8 +12,8 @@ include mk/flow.mk
 include mk/pdn.mk
 include mk/model.mk
 include mk/checks.mk
-include mk/handoff.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 # RTL checks that CI runs on every landing
 bench:

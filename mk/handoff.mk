@@ -1,8 +1,8 @@
 # Hand-off views for chip integration
 
-# The final database, with its GDS and SPEF under the same stem. The flow leaves them in
-# results/ (make gds), and a later stage that writes another database names it here.
-HANDOFF_FINAL ?= $(FLOW_RESULTS)/6_final
+# The final database, with its GDS and SPEF under the same stem: the late change's (make late).
+# HANDOFF_FINAL=$(FLOW_RESULTS)/6_final takes the main flow's instead (make gds).
+HANDOFF_FINAL ?= $(ECO_RESULTS)/6_final
 HANDOFF_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 HANDOFF_INPUTS = $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).spef $(HANDOFF_CHAINS)
 HANDOFF_DIR = $(abspath $(FLOW_BUILD))/handoff
@@ -38,7 +38,7 @@ handoff: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && find . -type f ! -path './work/*' ! -path './logs/*' ! -name MANIFEST | sort | xargs du -h
 
 $(HANDOFF_INPUTS):
-	@echo "handoff: $@ is missing; make gds writes the final database and the chains" >&2; exit 1
+	@echo "handoff: $@ is missing; make late writes the final database, make gds the chains" >&2; exit 1
 
 # Chain order and the parity of each flop, as the flow stitched them.
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_CHAINS)
