@@ -17,7 +17,7 @@ gds = "$final.gds"
 [frozen]
 start = "build/eco/results/late_start.odb"
 keep = ["logic", "pins", "outline"]
-reason = "the late change adds straps and moves, resizes and splits leaf clock buffers, and nothing else"
+reason = "the late change adds straps, moves, resizes and splits leaf clock buffers, moves port registers between clock nets, repairs timing with buffers and sizes, and routes the design again; logic, pins and outline stay"
 
 [[mode]]
 name = "func"
