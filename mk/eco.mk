@@ -23,7 +23,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 	NUM_CORES=$(1) DONT_USE_CELLS='$(FLOW_DONT_USE)' RGR_AFTER_PLACE=1 \
 	$(if $(SB_DEPTH),SB_DEPTH=$(SB_DEPTH)) $(FLOW_ARGS)
 
-.PHONY: late late_window late_edit late_signoff late_checks late_checks_bad late_window_bad
+.PHONY: late late_window late_edit late_signoff late_checks late_window_check late_own_checks late_checks_bad \
+	late_window_bad
 
 late: $(ECO_DIR)/6_final.gds
 late_window: $(LATE_WINDOW_FILE)
@@ -92,9 +93,17 @@ LATE_DROP_CUT = 10
 LATE_SIGNOFF_OUT ?= build/signoff/rgr_eco
 LATE_IR_DIR ?= $(LATE_SIGNOFF_OUT)/ir
 
-late_checks:
+late_checks: late_window_check late_own_checks
+
+late_window_check:
 	python3 scripts/late_window.py check --window $(ECO_RESULTS)/late_window.txt --cut $(LATE_DROP_CUT) \
 		$(START_IR_DIR) $(LATE_IR_DIR)
+
+# The late change's database is the final one: scan shift, the four-state reset, the floorplan and
+# Vt targets and the IR maps on it, into checks/late.
+late_own_checks:
+	$(MAKE) -k scan_shift xcheck_final floorplan_final ir_maps FINAL_NETLIST=$(ECO_RESULTS)/6_final.v \
+		FINAL_DB=$(ECO_RESULTS)/6_final.odb IR_DIR=$(abspath $(LATE_IR_DIR)) CHECKS_DIR=$(CHECKS_DIR)/late
 
 # The start against itself, which passes only when the check fails there.
 late_checks_bad:
@@ -121,5 +130,5 @@ late_window_bad:
 # Sign-off of the change, then the window check. Both run even when the first fails.
 late_signoff: late
 	$(SIGNOFF) run signoff/rgr_eco.toml -j $(ECO_CORES) --out $(LATE_SIGNOFF_OUT); echo $$? > build/late_signoff.status
-	$(MAKE) late_checks LATE_IR_DIR=$(LATE_SIGNOFF_OUT)/ir; echo $$? > build/late_checks.status
+	$(MAKE) -k late_checks LATE_IR_DIR=$(LATE_SIGNOFF_OUT)/ir; echo $$? > build/late_checks.status
 	test "$$(cat build/late_signoff.status)$$(cat build/late_checks.status)" = 00
