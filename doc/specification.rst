@@ -687,6 +687,20 @@ take any port register of the branch past 40 ps early. Early port registers
 of one net share a new buffer on their clock pins, and an SRAM keeps its
 clock tap. The same step runs in the late change after its buffer edits.
 
+Last timing misses after the route are taken by threshold-voltage swaps on
+the routed database (``flow/vt_swap.tcl``, ahead of the finishing step of
+the main flow and of the late change). An LVT cell and its SLVT twin have the
+same size, pins and obstructions in the kit's LEF, and differ only in the
+implant layer, so a swap moves no cell and changes no wire. A setup miss
+takes SLVT on its data path, a hold miss takes LVT back on its data path,
+each swap kept only where its endpoint gains and the other side's worst
+slack stays at or above the lower of its previous value and 2 ps. Registers,
+clock gates, clock-network cells and macros keep their cells. The step times
+on its own extraction of the routed database. On r13's final database it
+read sign-off's -3.6 ps setup and -4.8 ps hold, and one swap to SLVT took
+setup to +1.9 ps; hold on the scan links stayed at -4.8 ps, since those paths
+have no SLVT cell to give back.
+
 Power grid and IR drop
 ======================
 

@@ -18,4 +18,4 @@ check_placement -verbose
 if {![design_is_routed]} {
   error "LATE the design has unrouted nets"
 }
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/late_route.odb

@@ -47,8 +47,8 @@ $(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_EDIT_INPUTS),$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
-$(LATE_KEYS)/final.key: $(ECO_RESULTS)/5_route.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/5_route.odb,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_route.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/vt_swap.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -70,7 +70,7 @@ $(ECO_RESULTS)/late_edit.odb: $(LATE_KEYS)/edit.key
 	test -f $@
 
 # detailed route, filler and supplies
-$(ECO_RESULTS)/5_route.odb: $(LATE_KEYS)/route.key
+$(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 	rm -f $@
 	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
@@ -78,10 +78,13 @@ $(ECO_RESULTS)/5_route.odb: $(LATE_KEYS)/route.key
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
 
-# final report, extraction and GDS, as in the main flow
+# threshold-voltage swaps, final report, extraction and GDS, as in the main flow
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
-	rm -f $@ $(ECO_RESULTS)/6_*
+	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
+	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_vt_swap
+	grep '^VT' $(ECO_DIR)/logs/5_7_vt_swap.log
 	$(call ECO_ORFS,$(ECO_CORES)) do-finish
 	$(call ECO_ORFS,$(ECO_CORES)) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
