@@ -696,7 +696,14 @@ takes SLVT on its data path, a hold miss takes LVT back on its data path,
 each swap kept only where its endpoint gains and the other side's worst
 slack stays at or above the lower of its previous value and 2 ps. Registers,
 clock gates, clock-network cells and macros keep their cells. The step times
-on its own extraction of the routed database. On r13's final database it
+on its own extraction of the routed database, and a second session makes
+the chosen swaps on the database as routed (``flow/vt_apply.tcl``):
+extraction rewrites every wire of its session's database and drops the
+router's patches. r12's routed database holds 115,852 RECT patches, and the
+same database after ``extract_parasitics`` none. The repair stage wrote its
+database after its own extraction until r14, which is why r13's layout
+failed sign-off's deck with 19,353 V1 enclosures by M2; it now writes the
+database first. On r13's final database it
 read sign-off's -3.6 ps setup and -4.8 ps hold, and one swap to SLVT took
 setup to +1.9 ps; hold on the scan links stayed at -4.8 ps, since those paths
 have no SLVT cell to give back.

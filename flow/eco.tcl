@@ -117,6 +117,12 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 
+# The database is written before the own extraction, which rewrites every wire and drops the
+# router's patches: r13's and r14's repaired databases, written after it, had none of the
+# 115,852 RECT patches of r12's route, and r13 failed sign-off's deck with 19,353 V1 enclosures
+# by M2.
+write_db $::env(RGR_ECO_DB)
+
 # own extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -125,4 +131,3 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_eco.spef
 }
 report_state after
-write_db $::env(RGR_ECO_DB)

@@ -8,9 +8,12 @@
 # margin. Registers, clock gates, clock buffers and macros keep their cells.
 #
 # Timing is on the step's own extraction of the routed database, read for each corner, which
-# read sign-off's slack to 0.1 ps after the repair stage's route (run record r13).
+# read sign-off's slack to 0.1 ps after the repair stage's route (run record r13). Extraction
+# rewrites every wire of the session's database and drops the router's patches (115,852 RECT
+# patches on r12's routed database, none after extract_parasitics), so this session writes only
+# the list of swaps; flow/vt_apply.tcl makes them on the database as routed.
 #
-# Environment: RGR_VT_IN and RGR_VT_SDC (names in RESULTS_DIR), RGR_VT_OUT (a path),
+# Environment: RGR_VT_IN and RGR_VT_SDC (names in RESULTS_DIR), RGR_VT_LIST (the list written),
 # RGR_VT_MARGIN (ps, 2 unless set).
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -135,8 +138,10 @@ vt_swap::fix max
 vt_swap::fix min
 vt_swap::fix max
 vt_swap::report after
+set stream [open $::env(RGR_VT_LIST) w]
 dict for {name change} $vt_swap::swaps {
   utl::report "VT swap $name [lindex $change 0] to [lindex $change 1]"
+  puts $stream [list $name {*}$change]
 }
-utl::report "VT [dict size $vt_swap::swaps] cells swapped"
-write_db $::env(RGR_VT_OUT)
+close $stream
+utl::report "VT [dict size $vt_swap::swaps] cells to swap"

@@ -48,7 +48,7 @@ $(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_route.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/vt_swap.tcl,$(FLOW_SETTINGS),late change)
+	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/vt_swap.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -82,9 +82,13 @@ $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
-	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
+	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_vt_swap
 	grep '^VT' $(ECO_DIR)/logs/5_7_vt_swap.log
+	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_7_vt_apply
+	grep '^VT' $(ECO_DIR)/logs/5_7_vt_apply.log
 	$(call ECO_ORFS,$(ECO_CORES)) do-finish
 	$(call ECO_ORFS,$(ECO_CORES)) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@

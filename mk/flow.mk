@@ -142,15 +142,19 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 # threshold-voltage swaps for the last misses, then final report, extraction and GDS with the
 # SRAMs as black boxes, from the repaired database
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/vt_swap.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 	rm -f $@
 	$(ORFS_LATE) clean_finish
 	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
-	RGR_VT_IN=5_eco.odb RGR_VT_SDC=5_route.sdc RGR_VT_OUT=$(FLOW_RESULTS)/5_route.odb \
+	RGR_VT_IN=5_eco.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_5_vt_swap
 	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_swap.log
+	RGR_VT_IN=5_eco.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
+		RGR_VT_OUT=$(FLOW_RESULTS)/5_route.odb \
+		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_5_vt_apply
+	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_apply.log
 	$(ORFS_LATE) do-finish
 	$(ORFS_LATE) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $@
