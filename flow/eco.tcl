@@ -81,19 +81,33 @@ if {$moved} {
 }
 
 # route
-# The whole design is routed again from one global route, as the route stage does. A detailed
-# route that kept r12's routed wires swept the whole die in its first three passes anyway,
-# stopped twice on scan inputs without access point that the repair had not touched, then left
-# 1,171 markers that 57 passes did not work on, and sign-off's deck found 21,640 violations in
-# its result, 19,353 of them V1 enclosures by M2 (run record r13).
+# Only the nets whose pins changed lose their wires; every other net keeps r12's route, and so
+# its timing. r14 routed the whole design again from one global route instead: the router
+# reached 0 markers, but the new route moved setup to -56.5 ps, hold to -44.6 ps on 169
+# endpoints, and left 60 signal pins and 15 clock pins over their slew limits (run record r14).
+# The layout failures of r13, which kept the wires, came from the database being written after
+# the own extraction, which drops the router's patches (below).
 lassign [state_changes $instances_before $pins_before] changed_insts changed_nets
-set ripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr ripped
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-utl::report "ECO: [llength $changed_insts] new or resized cells, [llength $changed_nets] nets with changed pins, $ripped nets routed again"
+utl::report "ECO: [llength $changed_insts] new or resized cells, [llength $changed_nets] nets with changed pins routed again"
+set stream [open [file join [file dirname [info script]] eco_known_pins.txt]]
+foreach line [split [read $stream] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string index $pin 0] eq "#"} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: pin $pin of eco_known_pins.txt not found"
+  }
+  if {[[$iterm getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  utl::report "ECO: net [[$iterm getNet] getName] of $pin ripped up first (DRT-1231 in earlier repairs)"
+}
+close $stream
 set changed_file [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
 foreach net $changed_nets {
   puts $changed_file [$net getName]

@@ -191,7 +191,7 @@ ECO_SIGNOFF = $(FLOW_DIR)/eco_signoff
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
 	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_port_arrival.tcl flow/eco_state.tcl flow/route_retry.tcl \
-		flow/routing_layers.tcl,$(FLOW_SETTINGS),finishing)
+		flow/routing_layers.tcl flow/eco_known_pins.txt,$(FLOW_SETTINGS),finishing)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
 	@test "$(FLOW_DIR)" = "$(abspath build/rgr)" || { echo "ECO: sign-off reads build/rgr, not $(FLOW_DIR)"; exit 1; }
