@@ -857,13 +857,14 @@ step, with no delay buffer left on its clock path, moves alone to the input
 net of the buffer that clocks it, where that keeps it inside the step's
 40 ps window. The repair's cells are legalized with the changed buffers.
 
-Route of the change: every signal wire is removed and the whole design is
-routed again from one global route, as in the repair stage. The change
-still reports how many nets its straps cross and its edits touch. A detailed
-route that kept the other nets' wires left r13's repaired database with
-21,640 violations of sign-off's deck, while a route from the guides alone
-reached 0 router markers on the same database. The route is therefore not
-incremental, and takes as long as the main flow's detailed route.
+Route of the change: the nets that the new straps cross, the nets whose
+pins the edits and the repair changed, and the nets of the two pins that
+stopped earlier repair routes with DRT-1231 lose their wires; every other
+net keeps its route, and so its timing. Guides come from one global route.
+A full route of the design after the repair stage's edits (r14) reached 0
+router markers but moved setup by 50 ps and hold to -44.6 ps. The layout
+failures of r13 and r14 came from extraction dropping the router's patches
+(see the clock tree section above), not from the incremental route.
 
 The new M7 pairs sit at a 2.7 um pitch from 2.35 um, halfway between the
 block's M7 pairs (2.7 um pitch from 1.0 um). Until r13 they were placed at

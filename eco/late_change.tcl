@@ -605,19 +605,29 @@ foreach net [$block getNets] {
 }
 utl::report "LATE nets crossed by the new straps: [llength $blocked_nets]"
 
-utl::report "LATE nets that the change touches: [llength [lsort -unique [concat $blocked_nets $changed_nets]]] ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
-
-# Every signal wire goes, and the whole design is routed again from one global route, as in the
-# repair stage of the main flow. A detailed route that kept the other nets' wires left r13's
-# repaired database with 21,640 violations of sign-off's deck (run record r13), where a route
-# from the guides alone reached 0 router markers.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# The nets that the straps cross and the nets whose pins the edits changed lose their wires, and
+# so do the nets of the pins that stopped the repair stage's route with DRT-1231; every other
+# net keeps its route, and so its timing. A full route after the repair stage's edits moved setup
+# by 50 ps and hold to -44.6 ps (run record r14).
+set rerouted [lsort -unique [concat $blocked_nets $changed_nets]]
+set stream [open [file join [file dirname [info script]] .. flow eco_known_pins.txt]]
+foreach line [split [read $stream] "\n"] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string index $pin 0] eq "#"} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "LATE pin $pin of eco_known_pins.txt not found"
+  }
+  lappend rerouted [$iterm getNet]
 }
-utl::report "LATE nets routed again: $rerouted"
+close $stream
+set rerouted [lsort -unique $rerouted]
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "LATE nets to reroute: [llength $rerouted] ([llength [lsort -unique $changed_nets]] nets of the changed buffers and the repair)"
 source [file join [file dirname [info script]] .. flow routing_layers.tcl]
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_late_congestion.rpt
 write_db $::env(RESULTS_DIR)/late_edit.odb

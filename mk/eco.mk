@@ -37,7 +37,7 @@ LATE_KEYS = $(abspath $(FLOW_BUILD))/late_keys
 LATE_WINDOW_INPUTS = $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR)/VSS.voltage.csv \
 	$(START_SIGNOFF_OUT)/power/instances.tsv scripts/late_window.py
 LATE_EDIT_INPUTS = $(ECO_START) $(basename $(ECO_START)).sdc $(LATE_WINDOW_FILE) eco/late_change.tcl \
-	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl \
+	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl flow/eco_known_pins.txt \
 	$(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
 LATE_ROUTE_INPUTS = $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
 
