@@ -687,6 +687,13 @@ take any port register of the branch past 40 ps early. Early port registers
 of one net share a new buffer on their clock pins, and an SRAM keeps its
 clock tap. The same step runs in the late change after its buffer edits.
 
+After the repair stage's route, a hold round (``flow/eco_hold.tcl``) times
+the routed database on an extraction made in a session of its own, repairs
+hold with a 5 ps margin, legalizes the new buffers with every other cell
+locked and routes only the nets whose pins changed. On r15 the repair
+stage's route had left hold at -4.7 ps on 23 endpoints from a 10 ps margin
+on its own timing.
+
 Last timing misses after the route are taken by threshold-voltage swaps on
 the routed database (``flow/vt_swap.tcl``, ahead of the finishing step of
 the main flow and of the late change). An LVT cell and its SLVT twin have the

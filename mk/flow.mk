@@ -26,7 +26,7 @@ endef
 
 FLOW_SETTINGS = $(FLOW_DONT_USE) | $(SB_DEPTH) | $(FLOW_ARGS)
 
-.PHONY: synth floorplan place place_report check_floorplan cts grt route eco final gds final_timing final_picture \
+.PHONY: synth floorplan place place_report check_floorplan cts grt route eco hold final gds final_timing final_picture \
 	check_scan FORCE
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -35,6 +35,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
+hold: $(FLOW_DIR)/5_hold.odb
 final gds: $(FLOW_DIR)/6_final.gds
 
 # synthesis
@@ -139,19 +140,34 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
+# hold round on the repaired and routed database, timed on an extraction in a session of its own
+$(FLOW_DIR)/hold.key: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),finishing)
+
+$(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
+	rm -f $@ $(FLOW_RESULTS)/5_hold.odb
+	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
+	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(FLOW_RESULTS)/5_hold_in.spef \
+		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_5_hold_extract
+	RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb \
+		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_hold
+	grep '^HOLD' $(FLOW_DIR)/logs/5_5_hold.log
+	cp $(FLOW_RESULTS)/5_hold.odb $@
+
 # threshold-voltage swaps for the last misses, then final report, extraction and GDS with the
 # SRAMs as black boxes, from the repaired database
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/5_hold.odb FORCE
+	$(call flow_key,$@,$(FLOW_DIR)/5_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 	rm -f $@
 	$(ORFS_LATE) clean_finish
-	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
-	RGR_VT_IN=5_eco.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
+	cp $(FLOW_DIR)/5_hold.odb $(FLOW_RESULTS)/5_hold.odb
+	RGR_VT_IN=5_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_5_vt_swap
 	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_swap.log
-	RGR_VT_IN=5_eco.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
+	RGR_VT_IN=5_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
 		RGR_VT_OUT=$(FLOW_RESULTS)/5_route.odb \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_5_vt_apply
 	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_apply.log

@@ -1,0 +1,81 @@
+# Hold round on the repaired and routed database, with a route of the changed nets
+#
+# The repair stage's route moves hold by a few ps against the parasitics its repair used: in
+# r15 the repair left hold at +10 ps on its own timing and its route brought it to -4.7 ps on
+# 23 endpoints. This round times the routed database on an extraction made in another session
+# (flow/extract_spef.tcl; the repair stage's own extraction read sign-off's slack to 0.1 ps in
+# r13 and r14), repairs hold, legalizes the new cells with every other cell locked, and routes
+# only the nets whose pins changed. Few nets change, so the route moves little, and the margin
+# is 5 ps. The database is written with the router's patches, before any extraction.
+#
+# Environment: RGR_HOLD_SPEF (the extraction), RGR_HOLD_DB (the database written).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc report_state {label} {
+  utl::report [format "HOLD %s: setup %.1f ps, hold %.1f ps on %d endpoints, slew misses %d" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+
+# Nets that the repair changes fall back to the placement estimate.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RGR_HOLD_SPEF)
+}
+report_state before
+
+source [file join [file dirname [info script]] eco_state.tcl]
+set instances_before [instance_state]
+set pins_before [net_pins]
+
+remove_fillers
+repair_timing -hold -hold_margin 5 -setup_margin 5
+report_state "after repair"
+
+# legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $instances_before [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $locked {
+  if {[$inst getLocation] ne [lindex [dict get $instances_before [$inst getName]] 1]} {
+    error "HOLD: [$inst getName] moved in legalization"
+  }
+}
+
+# route the changed nets
+lassign [state_changes $instances_before $pins_before] changed_insts changed_nets
+foreach net $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "HOLD: [llength $changed_insts] new or resized cells, [llength $changed_nets] nets routed again"
+global_connect
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -allow_congestion
+source [file join [file dirname [info script]] route_retry.tcl]
+route_retry::run -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+set stream [open $::env(REPORTS_DIR)/5_hold_drc.rpt]
+utl::report "HOLD: [regexp -all {violation type:} [read $stream]] router markers left"
+close $stream
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "HOLD: the design has unrouted nets"
+}
+write_db $::env(RGR_HOLD_DB)
