@@ -21,7 +21,9 @@ proc report_state {label} {
     [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 }
 
-# Nets that the repair changes fall back to the placement estimate.
+# Fillers go first, so that no edit after the parasitics are read leaves nets marked for a new
+# estimate. Nets that the repair changes fall back to the placement estimate.
+remove_fillers
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RGR_HOLD_SPEF)
@@ -32,7 +34,7 @@ source [file join [file dirname [info script]] eco_state.tcl]
 set instances_before [instance_state]
 set pins_before [net_pins]
 
-remove_fillers
+repair_design
 repair_timing -hold -hold_margin 5 -setup_margin 5
 report_state "after repair"
 
