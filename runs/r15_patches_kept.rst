@@ -80,6 +80,23 @@ into ``u_bank_array.trunk_lane1[100]``'s scan input (-4.7 ps at FF), the
 same link as in r13. The misses are in both modes, since the scan input's
 hold check stands whatever ``scan_en`` holds.
 
+Our own checks
+==============
+
+``make scan_shift xcheck floorplan_final ir_maps`` on r15's final database:
+every part passed. The scan shift passes through all 17 chains (1,616
+cycles); the four-state reset simulation passes on the RTL, the synthesized
+and the final netlist (11 control outputs known in 221 samples); the
+floorplan targets hold and SLVT is 6.24% of 68,014 cells; the IR maps read
+VDD 12.77 mV (1.82%) at the third put-buffer file (60.7, 16.08) um and VSS
+12.89 mV (1.84%) at the first (36.34, 16.08) um.
+
+.. image:: pictures/r15_ir_vdd.png
+   :width: 49%
+
+.. image:: pictures/r15_ir_vss.png
+   :width: 49%
+
 .. image:: pictures/r15_final.png
    :width: 100%
 
