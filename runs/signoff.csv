@@ -8,16 +8,16 @@ rgr,bench_virus_put_stall_pct,0.3
 rgr,bench_virus_req_busy_pct,99.7
 rgr,bench_virus_rsp_busy_pct,99.8
 rgr,bench_virus_window_ns,2888.6
-rgr,cell_area_um2,10042.3
+rgr,cell_area_um2,10067.3
 rgr,core_area_um2,37362.1
 rgr,die_area_um2,39489.6
 rgr,excepted_endpoints,320
 rgr,exceptions,14
-rgr,hold_slack_ns,-0.004754
+rgr,hold_slack_ns,0.005238
 rgr,max_delays_ns,1.111
 rgr,period_ns,1.111
-rgr,power_mw,119.903
-rgr,setup_slack_ns,-0.003551
+rgr,power_mw,119.958
+rgr,setup_slack_ns,0.012144
 rgr,synth_cells,49770
 rgr,timed_endpoints,55215
-rgr,wire_length_um,731782
+rgr,wire_length_um,732285
