@@ -9,26 +9,17 @@ responses at its east edge and hangs on the register ring at the west edge.
 These notes give the chip team what it needs to place the block, connect its
 pins and supplies, and time and power it at the top.
 
-The figures come from run r12, the latest full run, finished without the
-repair on the routed database. r12 is not signed off. Its sign-off failed on
-setup (-27.0 ps at SS on 7 endpoints), hold (-17.7 ps at SS, -11.3 ps at FF,
-on 11 and 21 endpoints), two signal pins over the slew limit and the skew of
-the port registers at SS (84.2 ps against 55.6 ps), as the run record "r12:
-clock tree judged on global route" explains. Every figure below will be
-replaced by that of the closing run.
-
-Run r13 is r12's routed database after the repair stage. Its sign-off moved
-the port registers of ``clk`` to within 47.3 ps of the mean at SS (mean
-506.1 ps), 34.1 ps at TT and 27.7 ps at FF, and left setup at -3.6 ps and
-hold at -4.8 ps at FF, but its layout fails the kit's rules (run record
-"r13: repair stage with the port-register step on r12"). No hand-off view
-was built from it, so the notes below keep r12's figures, from which the
-views were built.
+The figures come from run r16, the first database that sign-off passes
+(``signoff run signoff/rgr.toml`` ended in SIGNOFF PASS with 28 checks passed
+and nothing pending, run record "r16: hold round on r15's routed database"),
+and the hand-off views described below were built from r16's final database.
+r16 is the block before the late grid and clock-tree change; the change has
+not been routed yet, so these notes describe the unchanged block.
 
 Outline and pins
 ================
 
-The die is 397.44 x 99.36 um (r12), the 4:1 outline of the specification
+The die is 397.44 x 99.36 um (r16), the 4:1 outline of the specification
 (Kelowna-RGR specification, Floorplan). No pins sit on the two long edges.
 The west edge carries the request link, the register ring, the clocks, the
 resets and the scan ports. The east edge carries the response link. Every
@@ -50,7 +41,7 @@ Supplies and bumps
 
 ``VDD`` and ``VSS`` are the block's only supplies. Their pins are the M9
 straps of the block's mesh, which run the full height of the block, 2.0 um
-wide at a 6.0 um pitch for each rail (about 65 a rail in r12). The kit's
+wide at a 6.0 um pitch for each rail (65 for VDD and 66 for VSS in r16). The kit's
 supply is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 
 The block expects a bump array at 50 um pitch over it, with ``VDD`` and
@@ -83,17 +74,17 @@ Power and IR drop
 
 The power-virus run of the testbench keeps both links busy in almost every
 cycle, with puts and gets reaching the banks and the scoreboard full. On it
-sign-off reads the following (r12, functional mode, TT).
+sign-off reads the following (r16, functional mode, TT).
 
 =====================================  ==================================
-Figure                                 r12
+Figure                                 r16
 =====================================  ==================================
 Request and response link busy         99.7% and 99.8% of cycles
-Total power                            119.8 mW
+Total power                            120.0 mW
 Macro cells within it                  83.7 mW
-Worst static drop, VDD                 1.82% (12.75 mV), put-buffer macro 2
-Worst static drop, VSS                 1.84% (12.88 mV), put-buffer macro 0
-Mean current per VDD pad (estimate)    21 mA (119.8 mW / 0.7 V / 8)
+Worst static drop, VDD                 1.82% (12.77 mV), put-buffer macro 2
+Worst static drop, VSS                 1.84% (12.89 mV), put-buffer macro 0
+Mean current per VDD pad (estimate)    21 mA (120.0 mW / 0.7 V / 8)
 =====================================  ==================================
 
 Both rails meet the 2.4% limit, since the register files have a grid of
@@ -126,20 +117,21 @@ on ``clk``).
 ============  ======  =================  ===============================
 Clock         Corner  Mean latency (ps)  Worst port register (ps)
 ============  ======  =================  ===============================
-``clk``       SS      513.9              84.2 (over the limit)
-``clk``       TT      387.4              54.6
-``clk``       FF      316.6              37.2
+``clk``       SS      505.7              47.8
+``clk``       TT      381.9              34.5
+``clk``       FF      312.7              28.0
 ``ring_clk``  SS      137.8              8.3
 ``ring_clk``  TT      100.8              5.5
 ``ring_clk``  FF      79.6               4.2
 ============  ======  =================  ===============================
 
-These are sign-off's figures for run r12. At SS 36 of the 889 port
-registers of ``clk`` lie more than 55.6 ps from the mean, the worst the engine
-rows of the issue stage at 598.1 ps. The timing models give the earliest and
-latest arrival over all clock pins of the tree, with the derates applied (344
-and 614 ps at ``clk`` for a rising edge at SS in r10; not read again for
-r12). The
+These are sign-off's figures for run r16. None of the 889 port registers
+of ``clk`` lies more than 55.6 ps from the mean at any corner; the furthest is
+a mismatch flag of bank 0 (``u_bank_array.bank_pair[0].u_channel.bank[0].u_bank.mismatch[4]``),
+clocked 553.5 ps at SS. The timing models give the earliest and latest
+arrival over all clock pins of the tree, with the derates applied: 358.9 and
+599.4 ps at ``clk`` for a rising edge at SS in r16's functional model.
+The
 bank clock pins are clocked early on purpose (Kelowna-RGR specification,
 Clock tree).
 
@@ -203,7 +195,7 @@ Scan
 Every flop is on one of 17 chains, stitched in the flow by placement.
 
 ==========  ============  ==========================  ============
-Chains      Clock         Ports                       Length (r12)
+Chains      Clock         Ports                       Length (r16)
 ==========  ============  ==========================  ============
 0 to 15     ``clk``       ``scan_in[15:0]``,          791 or 792
                           ``scan_out[15:0]``
@@ -218,7 +210,7 @@ only an inverted output, so a chain may invert. ``scan_chains.txt`` of the
 hand-off gives each chain's flops in order with their parity.
 
 Each chain ends on a register with a reset, so ``scan_out`` is known after a
-reset. The four-state reset simulation of our own checks shows that on r12's
+reset. The four-state reset simulation of our own checks shows that on r16's
 final netlist.
 
 Timing at the top in OpenSTA needs care in shift mode. OpenSTA passes no
@@ -231,22 +223,23 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database and the scan chains. The make variable ``HANDOFF_FINAL`` names the
-final database (by default ``build/rgr/results/6_final``), and its GDS and
+final database (by default the late change's, ``build/eco/results/6_final``; r16's views were built with ``HANDOFF_FINAL=build/rgr/results/6_final``), and its GDS and
 SPEF are taken from beside it. The target fails when an input or a view is
 missing or empty, and when the SPEF leaves any loaded net of the database
 without parasitics. It ends by writing a ``MANIFEST`` of checksums. It ran on
-the r10 database (2 min 2 s from an empty folder with ``-j 4``) and on r12's
-finished database, whose sizes the table gives.
+the r10 database (2 min 2 s from an empty folder with ``-j 4``), on r12's
+finished database, and on r16's final database (4 min 32 s with one job and
+four threads a session), whose sizes the table gives.
 
 ============================  ===========  =================================================
-View                          Size (r12)   Content
+View                          Size (r16)   Content
 ============================  ===========  =================================================
-``rgr.gds``                   109.4 MB     layout, the flow's merged GDS
+``rgr.gds``                   110.0 MB     layout, the flow's merged GDS
 ``rgr.lef``                   0.11 MB      abstract
 ``lib/rgr_MODE_CORNER.lib``   0.58 MB      timing model, func and shift at SS, TT and FF
 ``netlist/rgr.v``             8.8 MB       netlist without fillers, decaps and taps
 ``netlist/rgr_physical.v``    16.6 MB      every cell, with ``VDD`` and ``VSS``
-``spef/rgr_CORNER.spef``      131.3 MB     parasitics, SS, TT and FF
+``spef/rgr_CORNER.spef``      132.1 MB     parasitics, SS, TT and FF
 ``constraints/MODE.sdc``      5 kB         constraints of ``func`` and ``shift``
 ``scan_chains.txt``           0.68 MB      chain order and parity
 ``rgr_pins.csv``              0.03 MB      every signal pin with its edge and position
@@ -319,6 +312,6 @@ What was not done
 
 - The timing models and the hand-off SDC have not been tried at a top or
   compared with flat timing, since no top exists here.
-- The hand-off GDS is a copy of the GDS that r12's sign-off checked. No other
+- The hand-off GDS is a copy of the GDS that r16's sign-off checked. No other
   DRC or LVS was run on it.
 - The reference registers of the hand-off SDC are resolved at SS only.
