@@ -25,13 +25,15 @@ early: $(FLOW_DIR)/3_place.odb
 
 ci: bench place check_floorplan early
 
-# Full sign-off from a clean checkout: every stage to GDS, the signoff command and our own checks.
-# Both parts run even when the first fails, and the target fails if either did. The late change
-# is judged on its own (make late_signoff), on the database that this target signs off.
+# Full sign-off from a clean checkout: every stage to GDS and the signoff command; then our own
+# checks and, beside them, the late change on the final database with its own sign-off and window
+# check (make late_signoff). Each part runs even when an earlier one fails, and the target fails
+# if any did.
 signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(FLOW_CORES); echo $$? > build/signoff.status
-	$(MAKE) own_checks; echo $$? > build/own_checks.status
-	test "$$(cat build/signoff.status)$$(cat build/own_checks.status)" = 00
+	{ $(MAKE) own_checks; echo $$? > build/own_checks.status; } & \
+		{ $(MAKE) late_signoff; echo $$? > build/late.status; }; wait
+	test "$$(cat build/signoff.status)$$(cat build/own_checks.status)$$(cat build/late.status)" = 000
 
 clean:
 	rm -rf build/orfs build/rgr build/signoff

@@ -14,7 +14,21 @@ proc route_retry::blocked_pins {log} {
   return $pins
 }
 
+# RGR_ROUTE_THREADS, when set, is the router's thread count, which may exceed the session's: the
+# stages around the router keep the flow's pinned count, and the router's result does not depend
+# on its own (the flow's detailed-route stage gave the same DEF at 1 and 6 threads on the
+# platform's small example design).
 proc route_retry::run {args} {
+  set session_threads [thread_count]
+  if {[info exists ::env(RGR_ROUTE_THREADS)] && $::env(RGR_ROUTE_THREADS) ne ""} {
+    set_thread_count $::env(RGR_ROUTE_THREADS)
+  }
+  catch {route_retry::attempts {*}$args} message options
+  set_thread_count $session_threads
+  return -options $options $message
+}
+
+proc route_retry::attempts {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin

@@ -9,7 +9,7 @@ ECO_DIR = $(abspath $(FLOW_BUILD))/eco
 LATE_WINDOW_FILE = $(abspath $(FLOW_BUILD))/late_window.txt
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_CORES ?= 4
-ECO_ROUTE_CORES ?= 8
+ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 
 # A command put in front of the detailed route, such as a lock shared by the runs of one machine,
 # and further arguments of the route (-droute_end_iter N for a short try).

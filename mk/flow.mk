@@ -4,6 +4,10 @@ FLOW_BUILD ?= build
 FLOW_DIR = $(abspath $(FLOW_BUILD))/rgr
 FLOW_RESULTS = $(FLOW_DIR)/results
 FLOW_CORES ?= 8
+# The detailed router's threads, in the route stage and in the repair, hold and late-change routes.
+# Every other step keeps FLOW_CORES. The router's result does not depend on its thread count (see
+# flow/route_retry.tcl), so this setting is no part of any stage's key.
+ROUTE_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and no flop with an asynchronous reset may appear.
@@ -137,7 +141,7 @@ $(FLOW_DIR)/route.key: $(FLOW_DIR)/5_1_grt.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	rm -f $@
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
-	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LATE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # hold round on the repaired and routed database, timed on an extraction in a session of its own
@@ -150,7 +154,7 @@ $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
 	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(FLOW_RESULTS)/5_hold_in.spef \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_5_hold_extract
-	RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb \
+	RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_hold
 	grep '^HOLD' $(FLOW_DIR)/logs/5_5_hold.log
 	cp $(FLOW_RESULTS)/5_hold.odb $@
@@ -216,7 +220,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
 	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/6_final.odb
 	signoff run signoff/rgr.toml --only parasitics --out $(ECO_SIGNOFF) -j $(FLOW_CORES) \
 		> $(FLOW_DIR)/logs/5_4_eco_signoff.log 2>&1 || { tail $(FLOW_DIR)/logs/5_4_eco_signoff.log; exit 1; }
-	RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb RGR_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
+	RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb RGR_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
 		RGR_ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep '^ECO' $(FLOW_DIR)/logs/5_4_eco.log
