@@ -7,7 +7,7 @@ FLOW_CORES ?= 8
 # The detailed router's threads, in the route stage and in the repair, hold and late-change routes.
 # Every other step keeps FLOW_CORES. The router's result does not depend on its thread count (see
 # flow/route_retry.tcl), so this setting is no part of any stage's key.
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and no flop with an asynchronous reset may appear.

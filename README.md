@@ -97,7 +97,7 @@ Verilog and the `signoff` command, which is the project's sign-off. Only a
 | `make late` | the late grid and clock-tree change on the final database, with its own routed database and GDS; `make late_signoff` judges it with signoff/rgr_eco.toml and runs `make late_checks` (the window's drop against the start, and our own checks on the changed database) |
 | `make handoff` | the hand-off views from the late change's final database (`make late`) into build/handoff (GDS, abstract LEF, timing models per mode at SS, TT and FF, netlists, SPEF, SDC per mode, scan chains) |
 | `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
-| `make signoff` | every stage to GDS and `signoff run signoff/rgr.toml`, then our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) and, beside them, the late change with `make late_signoff`; `ROUTE_CORES` sets the detailed router's threads, `FLOW_CORES` (8) every other step's |
+| `make signoff` | every stage to GDS and `signoff run signoff/rgr.toml`, then our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) and, beside them, the late change with `make late_signoff`; `ROUTE_CORES` (14) sets the detailed router's threads, `FLOW_CORES` (8) every other step's |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which calls `make ci`.
