@@ -8,10 +8,13 @@ fixed in the plan. A second review of the plan added DR-13 to DR-16, whose
 failing cases also hold for the plan as it was first written. The last column
 names the testbench run (by its ``+test`` plusarg) or the check that covers
 each case. All twelve testbench runs pass in the sign-off bench check at
-commit 28e475f. DR-11 is covered so far only by the IR analysis at placement
-of r04, which read 1.63% on VDD and 1.68% on VSS against 2.4% (estimates).
-DR-12 is covered by the floorplan check run in CI, which passed on r04. The
-sign-off IR check has not been run yet. DR-17 comes from a reading of the RTL,
+commit 28e475f, and again in the closing run r17 (commit 53386d2, after the
+DR-17 fix). DR-11 was first covered by the IR analysis at placement of r04,
+which read 1.63% on VDD and 1.68% on VSS against 2.4% (estimates); sign-off's
+IR check on r17's routed database read 1.82% on VDD and 1.84% on VSS at
+120.0 mW, also estimates (see the integration notes, Figures that are
+estimates). DR-12 is covered by the floorplan check run in CI, which passed
+on r04, and on r17's final database. DR-17 comes from a reading of the RTL,
 not from the review of the plan, and it is fixed in the RTL.
 
 .. list-table::
@@ -113,7 +116,8 @@ not from the review of the plan, and it is fixed in the RTL.
      - The upper grid is wide and dense, each pad feeds its rail at several
        strap points, and IR drop is analysed at placement before the grid is
        frozen. The bumps stay a 50 um checkerboard.
-     - IR analysis at placement (r04), sign-off IR check (not run yet)
+     - IR analysis at placement (r04), sign-off IR check (r17: 1.82% on VDD,
+       1.84% on VSS)
    * - DR-12
      - minor
      - Turned by 90 degrees, the six register files need 179 um of edge and
