@@ -131,5 +131,8 @@ Not run
 - The late change and its sign-off. ``make signoff`` at 53386d2 left them
   out; it includes them again from commit a6fdffc.
 - ``signoff run --release``.
+- ``signoff run --record`` on r17. runs/signoff.csv holds r16's figures;
+  each of its 22 figures is equal in r17's report, and the record check
+  passed all 24 items against it, so a new record would write the same file.
 - Hand-off views from r17's own final database. They were built from r16's,
   whose DEF is the same.
