@@ -50,7 +50,10 @@ Sign-off
 that it compares against is not beside a clone; ``signoff lock`` in the
 working checkout passes), frozen, antenna, rebuilt, levels, faults. The
 record check passed all 24 items against runs/signoff.csv, which holds r16's
-figures.
+figures. ``signoff run signoff/rgr.toml -j 8 --record`` then ran on r17's
+build folder in the clone (with its own ``--out``, 13:45 to 14:00): SIGNOFF
+PASS, 27 checks passed, record not applicable as it records. The
+runs/signoff.csv that it wrote is byte for byte the committed one.
 
 =============================  ==========================
 Class                          r17
@@ -131,8 +134,5 @@ Not run
 - The late change and its sign-off. ``make signoff`` at 53386d2 left them
   out; it includes them again from commit a6fdffc.
 - ``signoff run --release``.
-- ``signoff run --record`` on r17. runs/signoff.csv holds r16's figures;
-  each of its 22 figures is equal in r17's report, and the record check
-  passed all 24 items against it, so a new record would write the same file.
 - Hand-off views from r17's own final database. They were built from r16's,
   whose DEF is the same.
