@@ -2,10 +2,12 @@
 SHELL := /bin/bash
 CONFIG := signoff/rgr.toml
 SIGNOFF := signoff
+# further flags of the block's and the late change's sign-off runs (make release sets --release)
+SIGNOFF_FLAGS ?=
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-.PHONY: all ci bench early signoff model clean
+.PHONY: all ci bench early signoff release model clean
 all: place
 
 include mk/flow.mk
@@ -30,10 +32,14 @@ ci: bench place check_floorplan early
 # check (make late_signoff). Each part runs even when an earlier one fails, and the target fails
 # if any did.
 signoff: gds
-	$(SIGNOFF) run $(CONFIG) -j $(FLOW_CORES); echo $$? > build/signoff.status
+	$(SIGNOFF) run $(CONFIG) -j $(FLOW_CORES) $(SIGNOFF_FLAGS); echo $$? > build/signoff.status
 	{ $(MAKE) own_checks; echo $$? > build/own_checks.status; } & \
 		{ $(MAKE) late_signoff; echo $$? > build/late.status; }; wait
 	test "$$(cat build/signoff.status)$$(cat build/own_checks.status)$$(cat build/late.status)" = 000
+
+# The same with the release bars in both sign-off runs, which then may leave nothing open.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf build/orfs build/rgr build/signoff

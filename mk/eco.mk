@@ -47,8 +47,11 @@ $(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_EDIT_INPUTS),$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
-$(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_route.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/vt_swap.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_route.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -78,17 +81,34 @@ $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
 
+# Hold round on the routed change, as the main flow's after its repair stage (flow/eco_hold.tcl):
+# timed on an extraction in a session of its own, hold repaired with a 5 ps margin, the new cells
+# legalized with every other cell locked, and only the changed nets routed. The edit repairs on
+# the placement estimate of its changed nets; on r16 its route then left hold at -36.1 ps on 76
+# endpoints. The script reads 5_eco.odb and 5_route.sdc in the results folder.
+$(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
+	rm -f $@ $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_hold_in.spef
+	cp $(ECO_RESULTS)/late_route.odb $(ECO_RESULTS)/5_eco.odb
+	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
+	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(ECO_RESULTS)/5_hold_in.spef \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_7_hold_extract
+	RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$@ \
+		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
+		RUN_LOG_NAME_STEM=5_7_hold
+	grep '^HOLD' $(ECO_DIR)/logs/5_7_hold.log
+	test -f $@
+
 # threshold-voltage swaps, final report, extraction and GDS, as in the main flow
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
-	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_7_vt_swap
-	grep '^VT' $(ECO_DIR)/logs/5_7_vt_swap.log
-	RGR_VT_IN=late_route.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_8_vt_swap
+	grep '^VT' $(ECO_DIR)/logs/5_8_vt_swap.log
+	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_7_vt_apply
-	grep '^VT' $(ECO_DIR)/logs/5_7_vt_apply.log
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_8_vt_apply
+	grep '^VT' $(ECO_DIR)/logs/5_8_vt_apply.log
 	$(call ECO_ORFS,$(ECO_CORES)) do-finish
 	$(call ECO_ORFS,$(ECO_CORES)) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
@@ -136,6 +156,24 @@ late_window_bad:
 
 # Sign-off of the change, then the window check. Both run even when the first fails.
 late_signoff: late
-	$(SIGNOFF) run signoff/rgr_eco.toml -j $(ECO_CORES) --out $(LATE_SIGNOFF_OUT); echo $$? > build/late_signoff.status
+	$(SIGNOFF) run signoff/rgr_eco.toml -j $(ECO_CORES) $(SIGNOFF_FLAGS) --out $(LATE_SIGNOFF_OUT); echo $$? > build/late_signoff.status
 	$(MAKE) -k late_checks LATE_IR_DIR=$(LATE_SIGNOFF_OUT)/ir; echo $$? > build/late_checks.status
 	test "$$(cat build/late_signoff.status)$$(cat build/late_checks.status)" = 00
+
+# Excerpts for the run record: the worst setup and hold path of each mode at SS and FF, in the
+# start's sign-off run and in the change's, and the pictures of the change's routed layout.
+.PHONY: late_paths late_paths_bad late_picture
+late_paths:
+	python3 scripts/worst_paths.py $(START_SIGNOFF_OUT) $(LATE_SIGNOFF_OUT)
+
+# A truncated report, which passes only when the excerpt stops with an error there.
+late_paths_bad:
+	rm -rf $(CHECKS_DIR)/late_paths_bad && mkdir -p $(CHECKS_DIR)/late_paths_bad/timing/func/SS
+	cp tests/cases/truncated_setup.rpt $(CHECKS_DIR)/late_paths_bad/timing/func/SS/setup.rpt
+	! python3 scripts/worst_paths.py --modes func --corners SS $(CHECKS_DIR)/late_paths_bad \
+		2> $(CHECKS_DIR)/late_paths_bad.log
+	grep -q '^worst_paths: FAIL .*the last path has no slack line' $(CHECKS_DIR)/late_paths_bad.log
+
+late_picture: $(ECO_DIR)/6_final.gds
+	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
+		$(abspath scripts/final_picture.tcl) > $(ECO_DIR)/logs/6_final_picture.log 2>&1

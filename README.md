@@ -98,6 +98,7 @@ Verilog and the `signoff` command, which is the project's sign-off. Only a
 | `make cts`, `make grt`, `make route`, `make gds` | the later flow stages, each keyed on its inputs' content |
 | `make eco` | the repair on the routed database from sign-off's own parasitics, part of `make gds`: port registers back to the mean clock arrival, then setup and hold, and a route of the changed nets; `make gds` then runs a hold round on the routed database (`make hold`, again routing only the changed nets) and takes the last timing misses by threshold-voltage swaps, which change no wire |
 | `make late` | the late grid and clock-tree change on the final database, with its own routed database and GDS; `make late_signoff` judges it with signoff/rgr_eco.toml and runs `make late_checks` (the window's drop against the start, and our own checks on the changed database) |
+| `make late_paths`, `make late_picture` | the worst setup and hold path of each mode at SS and FF in the start's and the change's sign-off runs, and pictures of the change's routed layout and clock nets |
 | `make handoff` | the hand-off views from the late change's final database (`make late`) into build/handoff (GDS, abstract LEF, timing models per mode at SS, TT and FF, netlists, SPEF, SDC per mode, scan chains) |
 | `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
 | `make signoff` | every stage to GDS and `signoff run signoff/rgr.toml`, then our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) and, beside them, the late change with `make late_signoff`; `ROUTE_CORES` (14) sets the detailed router's threads, `FLOW_CORES` (8) every other step's |
