@@ -51,7 +51,7 @@ $(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_route.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -98,14 +98,20 @@ $(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
 	grep '^HOLD' $(ECO_DIR)/logs/5_7_hold.log
 	test -f $@
 
-# threshold-voltage swaps, final report, extraction and GDS, as in the main flow
+# threshold-voltage swaps for timing and then for slew (eco/late_slew.tcl, on the same extraction),
+# final report, extraction and GDS, as in the main flow
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
-	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb
+	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_*swaps.txt
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_8_vt_swap
 	grep '^VT' $(ECO_DIR)/logs/5_8_vt_swap.log
 	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+		RGR_SLEW_LIST=$(ECO_RESULTS)/5_slew_swaps.txt \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_8_slew
+	grep '^SLEW' $(ECO_DIR)/logs/5_8_slew.log
+	cat $(ECO_RESULTS)/5_vt_swaps.txt $(ECO_RESULTS)/5_slew_swaps.txt > $(ECO_RESULTS)/5_late_swaps.txt
+	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
 		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_8_vt_apply
 	grep '^VT' $(ECO_DIR)/logs/5_8_vt_apply.log
