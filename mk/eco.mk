@@ -47,8 +47,10 @@ $(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_EDIT_INPUTS),$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
-$(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_route.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+$(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl eco/late_clock_slew.tcl,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_clock.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
@@ -81,6 +83,19 @@ $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
 
+# Clock-pin slew of the routed change: drivers of register clock pins over 60 ps at SS become
+# BUFx12f, legalized alone, and their nets lose their wires for the hold round to route
+# (eco/late_clock_slew.tcl), timed on an extraction in a session of its own.
+$(ECO_RESULTS)/late_clock.odb: $(LATE_KEYS)/clock.key
+	rm -f $@ $(ECO_RESULTS)/5_clock_in.spef
+	RGR_SPEF_IN=late_route.odb RGR_SPEF_SDC=late_start.sdc RGR_SPEF_OUT=$(ECO_RESULTS)/5_clock_in.spef \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_7_clock_extract
+	RGR_CLOCK_IN=late_route.odb RGR_CLOCK_SDC=late_start.sdc RGR_CLOCK_SPEF=$(ECO_RESULTS)/5_clock_in.spef \
+		RGR_CLOCK_OUT=$@ $(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_clock_slew.tcl) \
+		RUN_LOG_NAME_STEM=5_7_clock
+	grep '^CLOCK' $(ECO_DIR)/logs/5_7_clock.log
+	test -f $@
+
 # Hold round on the routed change, as the main flow's after its repair stage (flow/eco_hold.tcl):
 # timed on an extraction in a session of its own, hold repaired with a 5 ps margin, the new cells
 # legalized with every other cell locked, and only the changed nets routed. The edit repairs on
@@ -88,14 +103,14 @@ $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 # endpoints. The script reads 5_eco.odb and 5_route.sdc in the results folder.
 $(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
 	rm -f $@ $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_hold_in.spef
-	cp $(ECO_RESULTS)/late_route.odb $(ECO_RESULTS)/5_eco.odb
+	cp $(ECO_RESULTS)/late_clock.odb $(ECO_RESULTS)/5_eco.odb
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(ECO_RESULTS)/5_hold_in.spef \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_7_hold_extract
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_8_hold_extract
 	RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$@ \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
-		RUN_LOG_NAME_STEM=5_7_hold
-	grep '^HOLD' $(ECO_DIR)/logs/5_7_hold.log
+		RUN_LOG_NAME_STEM=5_8_hold
+	grep '^HOLD' $(ECO_DIR)/logs/5_8_hold.log
 	test -f $@
 
 # threshold-voltage swaps for timing and then for slew (eco/late_slew.tcl, on the same extraction),
@@ -104,17 +119,17 @@ $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_*swaps.txt
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_8_vt_swap
-	grep '^VT' $(ECO_DIR)/logs/5_8_vt_swap.log
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_9_vt_swap
+	grep '^VT' $(ECO_DIR)/logs/5_9_vt_swap.log
 	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		RGR_SLEW_LIST=$(ECO_RESULTS)/5_slew_swaps.txt \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_8_slew
-	grep '^SLEW' $(ECO_DIR)/logs/5_8_slew.log
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_9_slew
+	grep '^SLEW' $(ECO_DIR)/logs/5_9_slew.log
 	cat $(ECO_RESULTS)/5_vt_swaps.txt $(ECO_RESULTS)/5_slew_swaps.txt > $(ECO_RESULTS)/5_late_swaps.txt
 	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
 		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_8_vt_apply
-	grep '^VT' $(ECO_DIR)/logs/5_8_vt_apply.log
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_9_vt_apply
+	grep '^VT' $(ECO_DIR)/logs/5_9_vt_apply.log
 	$(call ECO_ORFS,$(ECO_CORES)) do-finish
 	$(call ECO_ORFS,$(ECO_CORES)) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
