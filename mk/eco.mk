@@ -52,8 +52,11 @@ $(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
 $(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_clock.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
-$(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/hold2.key: $(ECO_RESULTS)/late_hold.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
+$(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold2.odb FORCE
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold2.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -96,37 +99,48 @@ $(ECO_RESULTS)/late_clock.odb: $(LATE_KEYS)/clock.key
 	grep '^CLOCK' $(ECO_DIR)/logs/5_7_clock.log
 	test -f $@
 
-# Hold round on the routed change, as the main flow's after its repair stage (flow/eco_hold.tcl):
+# Hold rounds on the routed change, as the main flow's after its repair stage (flow/eco_hold.tcl):
 # timed on an extraction in a session of its own, hold repaired with a 5 ps margin, the new cells
 # legalized with every other cell locked, and only the changed nets routed. The edit repairs on
 # the placement estimate of its changed nets; on r16 its route then left hold at -36.1 ps on 76
-# endpoints. The script reads 5_eco.odb and 5_route.sdc in the results folder.
-$(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
-	rm -f $@ $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_hold_in.spef
-	cp $(ECO_RESULTS)/late_clock.odb $(ECO_RESULTS)/5_eco.odb
+# endpoints. The first round also routes the nets of the clock step's buffers, which it timed on
+# the placement estimate: on r16 their route left -7.0 ps at SS on one register they clock, so a
+# second round follows on the first one's routed database. The script reads 5_eco.odb and
+# 5_route.sdc in the results folder.
+# $(1) database read, $(2) database written, $(3) log stem
+define late_hold_round
+	rm -f $(2) $(ECO_RESULTS)/5_eco.odb $(ECO_RESULTS)/5_hold_in.spef
+	cp $(1) $(ECO_RESULTS)/5_eco.odb
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(ECO_RESULTS)/5_hold_in.spef \
-		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_8_hold_extract
-	RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$@ \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=$(3)_extract
+	RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(2) \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
-		RUN_LOG_NAME_STEM=5_8_hold
-	grep '^HOLD' $(ECO_DIR)/logs/5_8_hold.log
-	test -f $@
+		RUN_LOG_NAME_STEM=$(3)
+	grep '^HOLD' $(ECO_DIR)/logs/$(3).log
+	test -f $(2)
+endef
+
+$(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
+	$(call late_hold_round,$(ECO_RESULTS)/late_clock.odb,$@,5_8_hold)
+
+$(ECO_RESULTS)/late_hold2.odb: $(LATE_KEYS)/hold2.key
+	$(call late_hold_round,$(ECO_RESULTS)/late_hold.odb,$@,5_8_hold2)
 
 # threshold-voltage swaps for timing and then for slew (eco/late_slew.tcl, on the same extraction),
 # final report, extraction and GDS, as in the main flow
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_*swaps.txt
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
-	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_9_vt_swap
 	grep '^VT' $(ECO_DIR)/logs/5_9_vt_swap.log
-	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		RGR_SLEW_LIST=$(ECO_RESULTS)/5_slew_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_9_slew
 	grep '^SLEW' $(ECO_DIR)/logs/5_9_slew.log
 	cat $(ECO_RESULTS)/5_vt_swaps.txt $(ECO_RESULTS)/5_slew_swaps.txt > $(ECO_RESULTS)/5_late_swaps.txt
-	RGR_VT_IN=late_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
 		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_9_vt_apply
 	grep '^VT' $(ECO_DIR)/logs/5_9_vt_apply.log
