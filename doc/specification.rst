@@ -791,69 +791,72 @@ check read that one file. The choice fails, and writes no window, when a
 voltage or power file is missing or has a line it cannot parse, or when the
 start database and the sign-off run hold different numbers of instances.
 
-On r10 (its sign-off virus run) the scores were:
+The final database starts from r16's (the same layout as the closing run
+r17), and on r16's sign-off virus run the scores were:
 
 ====  ================  ===============  ==========  =====
 Pair  Channel x (um)    Worst drop (mV)  W/mm2       Score
 ====  ================  ===============  ==========  =====
-0     118.9 to 147.5    5.65, VDD        1.18        1.885
-1     181.0 to 209.5    6.38, VSS        1.17        1.994
-2     243.0 to 271.5    3.79, VDD        0.88        1.340
-3     305.1 to 333.6    3.77, VDD        0.66        1.152
+0     118.9 to 147.5    5.68, VDD        1.53        2.000
+1     181.0 to 209.5    3.71, VDD        1.41        1.575
+2     243.0 to 271.5    4.06, VDD        1.33        1.583
+3     305.1 to 333.6    3.59, VDD        0.69        1.082
 ====  ================  ===============  ==========  =====
 
-The window on r10 is pair 1, which is the channel at x = 181.01 to 209.50 um
-and y = 2.16 to 86.16 um and the trunk section at x = 164.29 to 226.22 um and
-y = 86.16 to 97.20 um. Its worst node lies on the clock buffer
-``clkbuf_4_14__f_clk_regs`` at (206.9, 70.2), next to the leaf buffer
-``clkbuf_leaf_13_clk``, and the two draw 55 uW between them. Pair 0 came
-second, 0.109 behind, and its worst node is also at a clock buffer. The
-margin is small, so the final database may well choose pair 0.
+The window is pair 0, which is the channel at x = 118.88 to 147.47 um and
+y = 2.16 to 86.16 um and the trunk section at x = 102.16 to 164.19 um and
+y = 86.16 to 97.20 um. It has both the highest drop and the highest power
+density of the four, so it scores 2.000, 0.417 ahead of the next. Its worst
+node is on the buffer ``max_length13004`` at (145.2, 64.5), in the column
+of 10 um bins at x = 142.2 to 152.2 um where the edit found the channel's
+clock buffers most crowded (four bins at 87% to 92%). On r10,
+before the repair stage and the hold round, pair 1 had scored highest
+(1.994, pair 0 at 1.885); on r11 and r13 it was pair 0 again.
 
-The block's worst drop is not in any candidate. In r10 it is at the
-put-buffer files in the front region, 18.4 mV (2.63%) on VDD at the third
-file (60.7, 16.1) and 16.8 mV on VSS at the first (36.3, 16.1). The late
-change does not lower the drop there, and the front region must meet the
+The block's worst drop is not in any candidate. In r16 it is at the
+put-buffer files in the front region, 12.77 mV (1.82%) on VDD at the third
+file (60.7, 16.1) and 12.89 mV (1.84%) on VSS at the first (36.3, 16.1). The
+late change does not lower the drop there, and the front region meets the
 IR-drop limit by its own grid.
 
 Clock-tree rules
 ----------------
 
 A leaf buffer is a buffer placed inside the window whose output net is a
-clock net with at least one clock pin among its loads. r10's window holds 85
-of them. Density is counted in 10 um bins over the window's bounding box, as
+clock net with at least one clock pin among its loads. r16's window holds
+105 of them. Density is counted in 10 um bins over the window's bounding box, as
 cell area over free area. Bins off the window, and bins whose free area is
 less than a quarter of the bin once the macros and their 2 um halo are taken
-out, are left out as sources and as destinations. On r10, 2 of the 37 bins
+out, are left out as sources and as destinations. On r16, 4 of the 37 bins
 that count were filled to 85% or more.
 
 =========  ==========================================================  ===
-Change     Rule                                                        r10
+Change     Rule                                                        r16
 =========  ==========================================================  ===
-Split      12 sinks or more over a half perimeter above 30 um, at the  1
+Split      12 sinks or more over a half perimeter above 30 um, at the  2
            median of the longer side. The copy is driven from the
            same net, takes the far half of the sinks and is placed at
            their centroid.
-Move       a buffer in a bin filled to 85% or more goes to the near    6
+Move       a buffer in a bin filled to 85% or more goes to the near    18
            edge of the sparsest neighbouring bin below 85%, and keeps
            its sinks
-Resize     four sinks or fewer: one size down (BUFx12f to BUFx8,       6
+Resize     four sinks or fewer: one size down (BUFx12f to BUFx8,       9
            BUFx8 to BUFx4)
 =========  ==========================================================  ===
 
 The split is the only rule that moves sinks between buffers. A buffer that
 clocks a macro keeps its size, because it sets the slew at the macro's clock
-pin and the bank's clock arrival. On r10 that kept the two bank clock
-buffers of pair 1 at BUFx8. Every other cell is locked while the changed
+pin and the bank's clock arrival. On r16 that kept the two bank clock
+buffers of pair 0 at BUFx8. Every other cell is locked while the changed
 buffers are legalized.
 
 The new straps are cut to the window, and M5 is kept off the macros and
 their halo, where the macros' own grid has M5. A strap that a window edge
-cuts along its length is dropped, to avoid a sliver. On r10 the edit added
-32 pieces on M5, 17 on M6 and 16 on M7 for each rail, and left 1,999 nets to
-route again (1,990 crossed by the new straps and 21 clock nets of the changed
-buffers, some of them both). The grid outside the window was left exactly as
-it was.
+cuts along its length is dropped, to avoid a sliver. On r16 the edit added
+32 pieces on M5 and 17 on M6 for each rail, and 32 on M7 for VDD and 33 for
+VSS, and left 3,035 nets to route again (2,417 crossed by the new straps and
+632 nets of the changed buffers and the repair, some of them both). The grid
+outside the window was left exactly as it was.
 
 Timing through the change: after the buffer edits, the change times every
 net that kept its pins on the start's sign-off extraction and every changed
@@ -873,6 +876,37 @@ router markers but moved setup by 50 ps and hold to -44.6 ps. The layout
 failures of r13 and r14 came from extraction dropping the router's patches
 (see the clock tree section above), not from the incremental route.
 
+Steps after the route: the edit times its changed nets on the placement
+estimate, and each later step exists because a sign-off or a timing report
+of r16's change showed a miss.
+
+- Clock-pin slew. The two port registers that the edit hangs ahead of their
+  clock buffer sit on that buffer's long input net, and a third register of
+  bank pair 1 on a split buffer that the edit moved and took down a size.
+  Sign-off read 71.5, 71.2 and 69.0 ps at TT on them, against 60 ps. A
+  larger driver did not help (BUFx12f left 71.7 ps at SS on the step's own
+  extraction), since the wires set the slew. So the register clock pins over
+  60 ps at SS on one net move to a new BUFx8 fed from that net at their
+  centre, legalized with every other cell locked (two buffers on r16).
+- Hold. As after the repair stage of the main flow, a hold round times the
+  routed change on an extraction made in a session of its own, repairs hold
+  with a 5 ps margin, legalizes the new cells with every other cell locked
+  and routes only the nets whose pins changed, with the clock step's nets.
+  On r16 the route had left -36.1 ps on 75 endpoints (the worst a scan path
+  from the get queues into a write-data register of bank pair 0); the round
+  added or resized 119 cells and routed 238 nets. Its route in turn left
+  -7.0 ps at SS on the bank pair 1 register behind the clock step's second
+  buffer, whose new nets the round had timed on the placement estimate, so a
+  second round runs on the first one's routed database.
+- Slew. A hold round's route can move wires of nets that it did not change:
+  on r16 it took the pin ``_56875_/A2`` from 309.8 to 321.9 ps at SS, over
+  the 320 ps limit. After the Vt swaps for timing, the cell that drives a
+  net with a pin over 318 ps is swapped to its SLVT twin, a register too,
+  where that brings every pin of the net under 318 ps and costs neither
+  setup nor hold below the lower of its value before and 2 ps. The twins
+  have the same size and pins, so no wire changes (on the first try, one
+  register, 321.9 to 279.0 ps).
+
 The new M7 pairs sit at a 2.7 um pitch from 2.35 um, halfway between the
 block's M7 pairs (2.7 um pitch from 1.0 um). Until r13 they were placed at
 a 5.4 um pitch from 3.7 um, on top of the block's own straps, and pdngen
@@ -885,35 +919,26 @@ Sign-off of the change has its own configuration, which keeps logic, pins
 and outline frozen against the start database. Its targets are those of the
 block, timing in both modes at SS and FF at zero slack or better, and a worst
 drop inside the window at least 10% below the start on each rail
-(``make late_checks``). On r10 that means at most 5.71 mV on VDD and
-5.74 mV on VSS, from 6.34 mV and 6.38 mV.
+(``make late_checks``). On r16 that means at most 5.11 mV on VDD and
+4.42 mV on VSS, from 5.68 mV and 4.91 mV.
 
-On r11's sign-off virus run the choice was pair 0 (score 2.000, pair 2 next
-at 1.770), whose channel reads 5.30 mV on VDD. There the edit found 100 leaf
-buffers in the window and 4 of its 37 bins at 85% or more. It split 3 leaves,
-moved 34 buffers and resized 12, added 32 straps on M5 and 17 on M6 for each
-rail and none on M7, and left 2,212 nets to route again.
+On r16's change (run r18) sign-off kept logic, pins and outline and passed
+timing in both modes at every corner (setup +11.2 ps at SS, hold +5.1 ps at
+FF), the signal and clock-pin slew, drop, DRC and LVS, but failed port skew
+at SS: the two port registers that the edit moves ahead of their clock
+buffer, and the clock-pin slew step then hangs on its new buffer, are
+59.2 ps from the mean against 55.6 ps. That buffer sits beside the registers
+at the far end of the long net it is fed from, so its input is slow and it
+takes 45.9 ps. Feeding that buffer nearer the start of the net may fix it;
+that has not been tried. The window's drop figures of r18 are in its
+run record.
 
-On r13's sign-off virus run the choice was pair 0 again (score 2.000, pair 2
-next at 1.588), whose channel reads 5.67 mV on VDD. The edit split 2 leaves,
-moved 18 buffers and resized 9, added 32 straps on M5 and 17 on M6 for each
-rail and none on M7, and after the timing step (216 new or resized cells,
-+5.6 ps setup and +5.0 ps hold on its own timing) left 2,820 nets to route
-again. Two port registers stayed at +57.7 ps from the mean, beyond the
-55.6 ps limit, with no delay buffer on their clock path left to bypass.
-With the move of a single late register and the corrected M7 offset, a
-second edit on the same database moved both registers (the worst port
-register then at +29.1 ps on the edit's own timing) and added 32 M7 straps
-for VDD and 33 for VSS in the window.
-
-With these windows the change has been run on r10, r11 and r13 only as far
-as the edited database and its global route. The detailed route, the sign-off
-of the changed database and the window check have not run, so no timing or
-drop figure of the changed database exists yet. The clock-pin slew miss of
-r10 (86.6 ps at TT, against 60 ps) is on the leaf ``clkbuf_leaf_151_clk_regs``,
-whose buffer sits in channel 2 and whose 11 sinks reach from x = 206 to
-268 um, three of them in the window. The rules do not touch it, because its
-buffer is outside the window and it has fewer than 12 sinks.
+Earlier runs of the edit, on r11 and r13, chose pair 0 too (scores 2.000,
+the next at 1.770 and 1.588) and went only as far as the edited database and
+its global route. The edit of r13 showed that two port registers could stay
+beyond the 55.6 ps limit with no delay buffer left to bypass, which brought
+in the move of a single late register, and that the new M7 straps had sat on
+top of the block's own (fixed before r16).
 
 Timing plan
 ===========

@@ -27,8 +27,9 @@ r12   tree judged on global route             sign-off    -27.0     -102.3    -1
 r13   repair stage with port step on r12      sign-off    -3.6      -3.6      -4.8    n/r       21,640  10,042      67,842     73,793
 r14   repair stage, full route, Vt swaps      sign-off    +1.6      0         -44.6   n/r       21,512  10,060      68,014     73,965
 r15   changed nets routed, patches kept       sign-off    +12.1     0         -4.7    n/r       0       10,060      68,014     73,965
-r16   hold round on r15: SIGNOFF PASS        sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
+r16   hold round on r15: SIGNOFF PASS         sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
 r17   clean-clone make signoff: SIGNOFF PASS  sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
+r18   late change on r16: port skew fails     sign-off    +11.2     0         +5.1    n/r       0       10,110      68,509     74,460
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -42,7 +43,8 @@ counts of the final netlist without taps and fillers. r11 and r12 were
 finished without the repair on the routed database; r13 is that repair on
 r12's routed database, and its DRC figure is sign-off's deck on the
 repair's own detailed route. r17 is one ``make signoff`` from a clean clone,
-and reproduces r16.
+and reproduces r16. r18 is the late grid and clock-tree change on r16's final
+database, judged with signoff/rgr_eco.toml.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -51,7 +53,7 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 2.63% on VDD and 2.40% on VSS at 114.6 mW, and on r11, with the register
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
 1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW, and on r14
-1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW.
+1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18 1.82% on VDD and 1.84% on VSS at 119.8 mW.
 
 RTL checks
 ==========
