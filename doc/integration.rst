@@ -13,8 +13,17 @@ The figures come from run r16, the first database that sign-off passes
 (``signoff run signoff/rgr.toml`` ended in SIGNOFF PASS with 28 checks passed
 and nothing pending, run record "r16: hold round on r15's routed database"),
 and the hand-off views described below were built from r16's final database.
-r16 is the block before the late grid and clock-tree change; the change has
-not been routed yet, so these notes describe the unchanged block.
+r16 is the block before the late grid and clock-tree change. The change has
+now been routed and judged (run r18, run record "r18: the late grid and
+clock-tree change on r16"), but its database fails sign-off on port skew at
+SS (59.2 ps on two registers, against 55.6 ps), so these notes still describe
+the unchanged block. Where r18 differs it is given beside r16: outline, pins,
+supplies, scan chains and resets are the same; mean clock latency at
+``clk`` is 503.3, 379.8 and 310.6 ps at SS, TT and FF; the furthest port
+register of ``clk`` is 59.2, 45.3 and 38.9 ps from the mean; power is
+119.8 mW and the drop 1.82% on VDD and 1.84% on VSS. Views built from r18
+(``make handoff``, its default) are not for use at a top until the change
+passes sign-off.
 
 Outline and pins
 ================
