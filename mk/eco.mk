@@ -48,7 +48,8 @@ $(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
 $(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl eco/late_clock_slew.tcl,$(FLOW_SETTINGS),late change)
+	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl eco/late_clock_slew.tcl \
+		flow/eco_port_arrival.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_clock.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
@@ -86,8 +87,9 @@ $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 		RUN_LOG_NAME_STEM=5_6_late_route
 	test -f $@
 
-# Clock-pin slew of the routed change: drivers of register clock pins over 60 ps at SS become
-# BUFx12f, legalized alone, and their nets lose their wires for the hold round to route
+# Clock-pin slew of the routed change: register clock pins over 60 ps at SS move to a new BUFx8,
+# beside the net's driver where one of them is a port register and at their centre otherwise,
+# legalized alone, and the changed nets lose their wires for the hold round to route
 # (eco/late_clock_slew.tcl), timed on an extraction in a session of its own.
 $(ECO_RESULTS)/late_clock.odb: $(LATE_KEYS)/clock.key
 	rm -f $@ $(ECO_RESULTS)/5_clock_in.spef
