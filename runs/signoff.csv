@@ -21,3 +21,25 @@ rgr,setup_slack_ns,0.012144
 rgr,synth_cells,49770
 rgr,timed_endpoints,55215
 rgr,wire_length_um,732285
+rgr_eco,bench_get_latency_cycles,12
+rgr_eco,bench_stream_all_sources_gbps,28.803
+rgr_eco,bench_stream_gbps,28.803
+rgr_eco,bench_stream_one_source_gbps,28.803
+rgr_eco,bench_virus_bank_busy_pct,43.6
+rgr_eco,bench_virus_put_stall_pct,0.3
+rgr_eco,bench_virus_req_busy_pct,99.7
+rgr_eco,bench_virus_rsp_busy_pct,99.8
+rgr_eco,bench_virus_window_ns,2888.6
+rgr_eco,cell_area_um2,10109.8
+rgr_eco,core_area_um2,37362.1
+rgr_eco,die_area_um2,39489.6
+rgr_eco,excepted_endpoints,320
+rgr_eco,exceptions,14
+rgr_eco,hold_slack_ns,0.005009
+rgr_eco,max_delays_ns,1.111
+rgr_eco,period_ns,1.111
+rgr_eco,power_mw,119.848
+rgr_eco,setup_slack_ns,0.011158
+rgr_eco,synth_cells,49770
+rgr_eco,timed_endpoints,55215
+rgr_eco,wire_length_um,728705
