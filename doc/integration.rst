@@ -9,26 +9,19 @@ responses at its east edge and hangs on the register ring at the west edge.
 These notes give the chip team what it needs to place the block, connect its
 pins and supplies, and time and power it at the top.
 
-The figures come from run r16, the first database that sign-off passes
-(``signoff run signoff/rgr.toml`` ended in SIGNOFF PASS with 28 checks passed
-and nothing pending, run record "r16: hold round on r15's routed database"),
-and the hand-off views described below were built from r16's final database.
-r16 is the block before the late grid and clock-tree change. The change has
-now been routed and judged (run r18, run record "r18: the late grid and
-clock-tree change on r16"), but its database fails sign-off on port skew at
-SS (59.2 ps on two registers, against 55.6 ps), so these notes still describe
-the unchanged block. Where r18 differs it is given beside r16: outline, pins,
-supplies, scan chains and resets are the same; mean clock latency at
-``clk`` is 503.3, 379.8 and 310.6 ps at SS, TT and FF; the furthest port
-register of ``clk`` is 59.2, 45.3 and 38.9 ps from the mean; power is
-119.8 mW and the drop 1.82% on VDD and 1.84% on VSS. Views built from r18
-(``make handoff``, its default) are not for use at a top until the change
-passes sign-off.
+The figures come from run r19, the final database: the late grid and
+clock-tree change on the signed-off block r16, judged by
+``signoff run signoff/rgr_eco.toml --release`` with SIGNOFF PASS (30 checks
+passed, run record "r19: the late change with the port registers' branch
+moved"). The hand-off views described below were built from that database.
+The change kept the outline, the pins, the supplies, the scan chains and the
+resets of r16 (run record "r16: hold round on r15's routed database"), and
+sign-off checked that logic, pins and outline are unchanged.
 
 Outline and pins
 ================
 
-The die is 397.44 x 99.36 um (r16), the 4:1 outline of the specification
+The die is 397.44 x 99.36 um, the 4:1 outline of the specification
 (Kelowna-RGR specification, Floorplan). No pins sit on the two long edges.
 The west edge carries the request link, the register ring, the clocks, the
 resets and the scan ports. The east edge carries the response link. Every
@@ -50,7 +43,7 @@ Supplies and bumps
 
 ``VDD`` and ``VSS`` are the block's only supplies. Their pins are the M9
 straps of the block's mesh, which run the full height of the block, 2.0 um
-wide at a 6.0 um pitch for each rail (65 for VDD and 66 for VSS in r16). The kit's
+wide at a 6.0 um pitch for each rail (65 for VDD and 66 for VSS). The kit's
 supply is 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
 
 The block expects a bump array at 50 um pitch over it, with ``VDD`` and
@@ -83,17 +76,17 @@ Power and IR drop
 
 The power-virus run of the testbench keeps both links busy in almost every
 cycle, with puts and gets reaching the banks and the scoreboard full. On it
-sign-off reads the following (r16, functional mode, TT).
+sign-off reads the following (r19, functional mode, TT).
 
 =====================================  ==================================
-Figure                                 r16
+Figure                                 r19
 =====================================  ==================================
 Request and response link busy         99.7% and 99.8% of cycles
-Total power                            120.0 mW
+Total power                            119.8 mW
 Macro cells within it                  83.7 mW
-Worst static drop, VDD                 1.82% (12.77 mV), put-buffer macro 2
-Worst static drop, VSS                 1.84% (12.89 mV), put-buffer macro 0
-Mean current per VDD pad (estimate)    21 mA (120.0 mW / 0.7 V / 8)
+Worst static drop, VDD                 1.82% (12.71 mV), put-buffer macro 2
+Worst static drop, VSS                 1.84% (12.88 mV), put-buffer macro 0
+Mean current per VDD pad (estimate)    21 mA (119.8 mW / 0.7 V / 8)
 =====================================  ==================================
 
 Both rails meet the 2.4% limit, since the register files have a grid of
@@ -126,20 +119,20 @@ on ``clk``).
 ============  ======  =================  ===============================
 Clock         Corner  Mean latency (ps)  Worst port register (ps)
 ============  ======  =================  ===============================
-``clk``       SS      505.7              47.8
-``clk``       TT      381.9              34.5
-``clk``       FF      312.7              28.0
-``ring_clk``  SS      137.8              8.3
-``ring_clk``  TT      100.8              5.5
-``ring_clk``  FF      79.6               4.2
+``clk``       SS      503.3              33.2
+``clk``       TT      379.8              27.9
+``clk``       FF      310.6              24.8
+``ring_clk``  SS      137.7              8.2
+``ring_clk``  TT      100.7              5.4
+``ring_clk``  FF      79.5               4.1
 ============  ======  =================  ===============================
 
-These are sign-off's figures for run r16. None of the 889 port registers
+These are sign-off's figures for run r19. None of the 889 port registers
 of ``clk`` lies more than 55.6 ps from the mean at any corner; the furthest is
-a mismatch flag of bank 0 (``u_bank_array.bank_pair[0].u_channel.bank[0].u_bank.mismatch[4]``),
-clocked 553.5 ps at SS. The timing models give the earliest and latest
-arrival over all clock pins of the tree, with the derates applied: 358.9 and
-599.4 ps at ``clk`` for a rising edge at SS in r16's functional model.
+a response data register (``u_rsp.rsp_data[36]``), clocked 536.6 ps at SS.
+The timing models give the earliest and latest arrival over all clock pins
+of the tree, with the derates applied: 344.7 and 610.1 ps at ``clk`` for a
+rising edge at SS in r19's functional model.
 The
 bank clock pins are clocked early on purpose (Kelowna-RGR specification,
 Clock tree).
@@ -204,7 +197,7 @@ Scan
 Every flop is on one of 17 chains, stitched in the flow by placement.
 
 ==========  ============  ==========================  ============
-Chains      Clock         Ports                       Length (r16)
+Chains      Clock         Ports                       Length (r19)
 ==========  ============  ==========================  ============
 0 to 15     ``clk``       ``scan_in[15:0]``,          791 or 792
                           ``scan_out[15:0]``
@@ -219,7 +212,7 @@ only an inverted output, so a chain may invert. ``scan_chains.txt`` of the
 hand-off gives each chain's flops in order with their parity.
 
 Each chain ends on a register with a reset, so ``scan_out`` is known after a
-reset. The four-state reset simulation of our own checks shows that on r16's
+reset. The four-state reset simulation of our own checks shows that on r19's
 final netlist.
 
 Timing at the top in OpenSTA needs care in shift mode. OpenSTA passes no
@@ -232,23 +225,24 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database and the scan chains. The make variable ``HANDOFF_FINAL`` names the
-final database (by default the late change's, ``build/eco/results/6_final``; r16's views were built with ``HANDOFF_FINAL=build/rgr/results/6_final``), and its GDS and
+final database (by default the late change's, ``build/eco/results/6_final``; the block
+before the change is ``HANDOFF_FINAL=build/rgr/results/6_final``), and its GDS and
 SPEF are taken from beside it. The target fails when an input or a view is
 missing or empty, and when the SPEF leaves any loaded net of the database
 without parasitics. It ends by writing a ``MANIFEST`` of checksums. It ran on
 the r10 database (2 min 2 s from an empty folder with ``-j 4``), on r12's
-finished database, and on r16's final database (4 min 32 s with one job and
-four threads a session), whose sizes the table gives.
+finished database, on r16's final database (4 min 32 s with one job and
+four threads a session), and on r19's (4 min), whose sizes the table gives.
 
 ============================  ===========  =================================================
-View                          Size (r16)   Content
+View                          Size (r19)   Content
 ============================  ===========  =================================================
-``rgr.gds``                   110.0 MB     layout, the flow's merged GDS
+``rgr.gds``                   111.5 MB     layout, the flow's merged GDS
 ``rgr.lef``                   0.11 MB      abstract
 ``lib/rgr_MODE_CORNER.lib``   0.58 MB      timing model, func and shift at SS, TT and FF
-``netlist/rgr.v``             8.8 MB       netlist without fillers, decaps and taps
-``netlist/rgr_physical.v``    16.6 MB      every cell, with ``VDD`` and ``VSS``
-``spef/rgr_CORNER.spef``      132.1 MB     parasitics, SS, TT and FF
+``netlist/rgr.v``             8.9 MB       netlist without fillers, decaps and taps
+``netlist/rgr_physical.v``    16.7 MB      every cell, with ``VDD`` and ``VSS``
+``spef/rgr_CORNER.spef``      132.7 MB     parasitics, SS, TT and FF
 ``constraints/MODE.sdc``      5 kB         constraints of ``func`` and ``shift``
 ``scan_chains.txt``           0.68 MB      chain order and parity
 ``rgr_pins.csv``              0.03 MB      every signal pin with its edge and position
@@ -321,6 +315,6 @@ What was not done
 
 - The timing models and the hand-off SDC have not been tried at a top or
   compared with flat timing, since no top exists here.
-- The hand-off GDS is a copy of the GDS that r16's sign-off checked. No other
+- The hand-off GDS is a copy of the GDS that r19's sign-off checked. No other
   DRC or LVS was run on it.
 - The reference registers of the hand-off SDC are resolved at SS only.

@@ -886,8 +886,14 @@ of r16's change showed a miss.
   Sign-off read 71.5, 71.2 and 69.0 ps at TT on them, against 60 ps. A
   larger driver did not help (BUFx12f left 71.7 ps at SS on the step's own
   extraction), since the wires set the slew. So the register clock pins over
-  60 ps at SS on one net move to a new BUFx8 fed from that net at their
-  centre, legalized with every other cell locked (two buffers on r16).
+  60 ps at SS on one net move to a new BUFx8, legalized with every other cell
+  locked (two buffers on r16). Where one of them is a port register, the
+  buffer is fed from the input net of the net's driver and placed beside that
+  driver, so that those registers skip the driver's stage instead of gaining
+  one. Otherwise it is fed from the net itself, at the registers' centre. The
+  first form exists because r18 placed both buffers at their registers: the
+  two port registers, 62 um from their net's driver, moved from +31.5 ps of
+  the mean arrival after the route to +59.3 ps, past the 55.6 ps limit.
 - Hold. As after the repair stage of the main flow, a hold round times the
   routed change on an extraction made in a session of its own, repairs hold
   with a 5 ps margin, legalizes the new cells with every other cell locked
@@ -922,16 +928,13 @@ drop inside the window at least 10% below the start on each rail
 (``make late_checks``). On r16 that means at most 5.11 mV on VDD and
 4.42 mV on VSS, from 5.68 mV and 4.91 mV.
 
-On r16's change (run r18) sign-off kept logic, pins and outline and passed
-timing in both modes at every corner (setup +11.2 ps at SS, hold +5.1 ps at
-FF), the signal and clock-pin slew, drop, DRC and LVS, but failed port skew
-at SS: the two port registers that the edit moves ahead of their clock
-buffer, and the clock-pin slew step then hangs on its new buffer, are
-59.2 ps from the mean against 55.6 ps. That buffer sits beside the registers
-at the far end of the long net it is fed from, so its input is slow and it
-takes 45.9 ps. Feeding that buffer nearer the start of the net may fix it;
-that has not been tried. The window's drop figures of r18 are in its
-run record.
+On r16's change the first run, r18, passed everything but port skew at SS
+(59.2 ps against 55.6 ps, from the clock-pin slew step as described above).
+With that step's buffer beside the driver, run r19 ended in SIGNOFF PASS with
+the release bars: logic, pins and outline kept, setup +11.2 ps at SS, hold
++5.0 ps at FF, port skew 33.2 ps at SS, and the window's worst drop 24.7%
+lower on VDD (5.68 to 4.27 mV) and 28.2% lower on VSS (4.91 to 3.53 mV). The
+other figures are in its run record.
 
 Earlier runs of the edit, on r11 and r13, chose pair 0 too (scores 2.000,
 the next at 1.770 and 1.588) and went only as far as the edited database and

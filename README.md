@@ -10,7 +10,7 @@ queues in two register files and a put buffer in four more. Configuration,
 status and memory BIST sit on a register ring with its own 100 MHz clock. The
 block is one flat ASAP7 design, `rgr`, at 900 MHz.
 
-![routed layout of the final database, run r18](runs/pictures/r18_final.png)
+![routed layout of the final database, run r19](runs/pictures/r19_final.png)
 
 The documents in doc/ are the Kelowna-RGR specification, the interface
 description (ports, registers and ordering rules), the integration notes for
@@ -20,17 +20,16 @@ review. The run table in runs/ lists every run.
 ## Status
 
 The final database is the late grid and clock-tree change (`make late`) on
-the block's signed-off database, run r18 at commit 25a688c. It is **not signed off**: `signoff run signoff/rgr_eco.toml --release` on it
-ends in SIGNOFF FAIL, on the record (runs/signoff.csv has no row for rgr_eco
-yet) and on one class of the design, port skew at SS: two port registers of bank 0 of
-pair 0 (`mismatch[2]` and `mismatch[4]`) are 59.2 ps from the mean clock
-arrival, against 55.6 ps. Every other check passes, among them timing in both
-modes at every corner, the frozen logic, pins and outline, drop, DRC and LVS,
-and the window's drop fell by more than the 10% target on both rails. The
-cause is the clock-pin slew step of the change: it moves those two registers
-to a new buffer placed beside them, at the far end of a long clock net, and
-that buffer's slow input costs 45.9 ps. Feeding such a buffer nearer the
-start of the net may fix it; that has not been tried.
+the block's signed-off database, run r19 at commit 411ba61 (run record "r19:
+the late change with the port registers' branch moved"). It is signed off:
+`signoff run signoff/rgr_eco.toml --release` on it ends in SIGNOFF PASS with
+30 checks passed, the record and the mutants among them, and our own window
+check and checks on the final database pass. The change lowered the worst
+drop in its window by 24.7% on VDD and 28.2% on VSS, against a 10% target.
+Its first run, r18, failed only port skew at SS (59.2 ps against 55.6 ps),
+because the clock-pin slew step fed a new buffer from the far end of a long
+clock net. That step now branches a port register's buffer off beside the
+net's driver, and the skew is 33.2 ps.
 
 The block before the change is signed off: one `make signoff` from a clean
 clone of commit 53386d2 with an empty build folder (run r17) ended in
@@ -39,56 +38,52 @@ on r16's build gave SIGNOFF PASS with 29 checks passed (run record "r18: the
 late grid and clock-tree change on r16").
 
 The design is **not released**: no `make release` (every stage, the late
-change and both sign-off runs with the release bars) has yet run from a clean
-clone at a release commit, so no such run has reproduced the figures below.
-There is no release 1.0. The RTL is frozen at commit b6a8d6e (the DR-17 fix).
+change and both sign-off runs with the release bars) has yet finished from a
+clean clone, so no such run has reproduced the figures below, and there is
+no release 1.0. The RTL is frozen at commit b6a8d6e (the DR-17 fix).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | +11.2 ps setup slack (r17 before the change: +12.1) | r18, 25a688c |
-| Hold at every corner | met | +5.1 ps at FF, +8.1 ps at TT, +11.3 ps at SS | r18, 25a688c |
-| Scan shift mode at 100 MHz | met | +505.3 ps setup at SS, hold as in the functional mode | r18, 25a688c |
-| Port registers against the mean clock arrival | within 55.6 ps | **missed at SS: 59.2 ps** (2 of 889 registers over); 45.3 ps at TT, 38.9 at FF. r17 before the change: 47.8, 34.5, 28.0 | r18, 25a688c |
-| Clock-pin slew at TT | at most 60 ps | 54.1 ps | r18, 25a688c |
-| Slew of signal pins | at most 320 ps | 317.0 ps at SS, none over | r18, 25a688c |
-| SLVT share of cells | at most 25% | 6.22% of the final cells (our own check) | r18, 25a688c |
-| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r18, 25a688c |
-| Starting utilization | 53% | 53% at the floorplan, 61.6% after the change | r18, 25a688c |
-| Size | about 48,000 placed instances | 74,460 after the change (14 macros, 5,937 taps, 68,509 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r18, 25a688c |
-| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r18, 25a688c |
-| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW; maps in the r18 record | r18, 25a688c |
-| Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.1% lower), our own check on sign-off's voltage files | r18, 25a688c |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | +11.2 ps setup slack (r17 before the change: +12.1) | r19, 411ba61 |
+| Hold at every corner | met | +5.0 ps at FF, +8.1 ps at TT, +11.3 ps at SS | r19, 411ba61 |
+| Scan shift mode at 100 MHz | met | +505.1 ps setup at SS, hold as in the functional mode | r19, 411ba61 |
+| Port registers against the mean clock arrival | within 55.6 ps | 33.2 ps at SS, 27.9 at TT, 24.8 at FF (889 registers). r17 before the change: 47.8, 34.5, 28.0 | r19, 411ba61 |
+| Clock-pin slew at TT | at most 60 ps | 54.1 ps | r19, 411ba61 |
+| Slew of signal pins | at most 320 ps | 317.0 ps at SS, none over | r19, 411ba61 |
+| SLVT share of cells | at most 25% | 6.22% of the final cells (our own check) | r19, 411ba61 |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r19, 411ba61 |
+| Starting utilization | 53% | 53% at the floorplan, 61.6% after the change | r19, 411ba61 |
+| Size | about 48,000 placed instances | 74,458 after the change (14 macros, 5,937 taps, 68,507 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r19, 411ba61 |
+| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r19, 411ba61 |
+| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW; maps in the r19 record | r19, 411ba61 |
+| Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.2% lower), our own check on sign-off's voltage files | r19, 411ba61 |
 | Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e |
 | First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e |
-| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r18, 25a688c |
-| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r18, 25a688c |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r19, 411ba61 |
+| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r19, 411ba61 |
 | Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, b6a8d6e |
 
 The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
 timing and no second timer is run.
 
-r18 is the late change on r16's final database, whose DEF is r17's (run record
-"r18: the late grid and clock-tree change on r16"); r17 is the clean-clone
+r19 is the late change on r16's final database, whose DEF is r17's (run record
+"r19: the late change with the port registers' branch moved"); r17 is the clean-clone
 closing run of the block before the change (run record "r17: closing run, make
 signoff from a clean clone").
 
 Open items:
 
-- Port skew of the late change (above): the clock-pin slew step must keep
-  the two port registers within 55.6 ps, for example by feeding its buffer
-  nearer the start of the net; then the change's steps after the route
-  again (about 1.5 h), its sign-off with `--record` (runs/signoff.csv has no
-  row for rgr_eco yet, which the release bars need) and with `--release`.
-- `make release` from a clean clone at a release commit, which must
-  reproduce the figures above. From r17's and r18's stage times it takes
-  about six hours at the default threads, which is as long as a working
-  session; it has not been started.
-- The hand-off views were built from r18's final database (4.5 min); the
-  integration notes still quote r16's figures, and r18's are listed beside
-  them where they differ.
+- `make release` from a clean clone, which must reproduce the figures above
+  before a release commit is named. From r17's and r19's stage times it
+  takes about seven hours at the default threads (about 4 h 40 min to the
+  block's sign-off, 2 h for the late change and 20 min for its sign-off),
+  longer than a working session. A run from a clean clone of commit ce83b2b
+  was started; it has not finished.
+- The hand-off views were built from r19's final database; the integration
+  notes give r19's figures.
 - The pipeline model covers puts of both granules only.
-- Known weaknesses: the hold margin at FF is thin (+5.1 ps); the port step
+- Known weaknesses: the hold margin at FF is thin (+5.0 ps); the port step
   of the main flow moves whole leaves; the router's thread independence is
   shown for the main route only (r18 record), not for the repair and hold
   routes.
@@ -97,8 +92,9 @@ Open items:
 
 The project needs the installed EDA tools of this machine: OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`, ASAP7 platform), Yosys, Verilator, Icarus
-Verilog and the `signoff` command, which is the project's sign-off. Only a
-`signoff run signoff/rgr.toml` that ends in SIGNOFF PASS signs the design off.
+Verilog and the `signoff` command, which is the project's sign-off. Only sign-off
+runs that end in SIGNOFF PASS, `signoff run signoff/rgr.toml` for the block
+and `signoff run signoff/rgr_eco.toml` for the late change, sign it off.
 `make model` also needs the Debian package `rumur`.
 
 ## Use
