@@ -184,10 +184,28 @@ Hand-off
 arrival at ``clk`` as 344.7 and 610.1 ps for a rising edge (r16: 358.9 and
 599.4).
 
+Release run from a clean clone
+==============================
+
+``make release`` ran from a clean clone of commit ce83b2b with an empty
+build folder, under ``env -i`` with an empty HOME, at the defaults (eight
+threads, the detailed router at 14), from 21:19. Stage ends: global route
+22:11, detailed route and fill 23:04, repair stage 23:53, hold round 00:33,
+final database 00:37. Its final DEF, SPEF (but for the date line) and
+netlist are byte for byte r17's, whose detailed router ran at eight threads,
+and so are its repair stage's SPEF. So the repair and hold routes at 14
+threads give the same wires as at eight, as the main route did (r18 record).
+
+Its ``signoff run signoff/rgr.toml --release`` ended at 00:56 in **SIGNOFF
+PASS**, 28 checks passed, record (24 of 24) and mutants among them; not
+applicable: lock (there is no locked copy beside a clone), frozen, antenna,
+rebuilt, levels, faults. The late change's window and the edit's reports
+(every ``LATE`` line) equal r18's and r19's. The run was ended in the late
+route at the end of the working session, so the late change and the
+rgr_eco sign-off of this run have not finished, and nothing of it is a
+release yet.
+
 Not run
 =======
 
-The window, the edit and the late route were not run again (r18's). No
-clean clone has run the late change at this commit; a ``make release`` from
-a clean clone was started at commit ce83b2b and had not ended when this
-record was written.
+The window, the edit and the late route were not run again for r19 (r18's).

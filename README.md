@@ -79,7 +79,10 @@ Open items:
   takes about seven hours at the default threads (about 4 h 40 min to the
   block's sign-off, 2 h for the late change and 20 min for its sign-off),
   longer than a working session. A run from a clean clone of commit ce83b2b
-  was started; it has not finished.
+  rebuilt the block's final database byte for byte (r17's DEF and netlist)
+  and its `signoff run signoff/rgr.toml --release` ended in SIGNOFF PASS,
+  but it was ended during the late change's route, so the late change and
+  its sign-off have not been reproduced (r19 record).
 - The hand-off views were built from r19's final database; the integration
   notes give r19's figures.
 - The pipeline model covers puts of both granules only.
