@@ -75,10 +75,10 @@ signoff from a clean clone").
 Open items:
 
 - `make release` from a clean clone, which must reproduce the figures above
-  before a release commit is named. From r17's and r19's stage times it
-  takes about seven hours at the default threads (about 4 h 40 min to the
-  block's sign-off, 2 h for the late change and 20 min for its sign-off),
-  longer than a working session. A run from a clean clone of commit ce83b2b
+  before a release commit is named. At the default threads it takes about
+  six hours: 3 h 37 min to the block's sign-off in the clean-clone run of ce83b2b,
+  then about 2 h for the late change and 15 min for its sign-off (r19's stage
+  times), which fills a working session. That run
   rebuilt the block's final database byte for byte (r17's DEF and netlist)
   and its `signoff run signoff/rgr.toml --release` ended in SIGNOFF PASS,
   but it was ended during the late change's route, so the late change and
@@ -88,8 +88,8 @@ Open items:
 - The pipeline model covers puts of both granules only.
 - Known weaknesses: the hold margin at FF is thin (+5.0 ps); the port step
   of the main flow moves whole leaves; the router's thread independence is
-  shown for the main route only (r18 record), not for the repair and hold
-  routes.
+  shown for the main flow's three routes (r18 and r19 records), not for the
+  late change's routes.
 
 ## Tools
 
