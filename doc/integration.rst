@@ -17,6 +17,10 @@ moved"). The hand-off views described below were built from that database.
 The change kept the outline, the pins, the supplies, the scan chains and the
 resets of r16 (run record "r16: hold round on r15's routed database"), and
 sign-off checked that logic, pins and outline are unchanged.
+The release run r20 (``make release`` from a clean clone) rebuilt this
+database byte for byte and signed it off with the same figures, and its
+hand-off views equal r19's but for date records (run record "r20: release
+run, make release from a clean clone").
 
 Outline and pins
 ================

@@ -31,6 +31,7 @@ r16   hold round on r15: SIGNOFF PASS         sign-off    +12.1     0         +5
 r17   clean-clone make signoff: SIGNOFF PASS  sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
 r18   late change on r16: port skew fails     sign-off    +11.2     0         +5.1    n/r       0       10,110      68,509     74,460
 r19   late change, port branch: PASS          sign-off    +11.2     0         +5.0    n/r       0       10,110      68,507     74,458
+r20   release run, clean clone: PASS          sign-off    +11.2     0         +5.0    n/r       0       10,110      68,507     74,458
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -47,6 +48,8 @@ repair's own detailed route. r17 is one ``make signoff`` from a clean clone,
 and reproduces r16. r18 is the late grid and clock-tree change on r16's final
 database, judged with signoff/rgr_eco.toml; r19 is the same change with the
 clock-pin slew step's buffer for port registers beside its net's driver.
+r20 is ``make release`` from a clean clone of ce83b2b, in two parts in one
+clone; it rebuilt r17's block and r19's final database byte for byte.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -55,7 +58,7 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 2.63% on VDD and 2.40% on VSS at 114.6 mW, and on r11, with the register
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
 1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW, and on r14
-1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18 and r19 1.82% on VDD and 1.84% on VSS at 119.8 mW.
+1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18, r19 and r20 1.82% on VDD and 1.84% on VSS at 119.8 mW.
 
 RTL checks
 ==========

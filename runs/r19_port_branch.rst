@@ -205,6 +205,9 @@ route at the end of the working session, so the late change and the
 rgr_eco sign-off of this run have not finished, and nothing of it is a
 release yet.
 
+The same clone finished the run in a second part, in the next working
+session (run record "r20: release run, make release from a clean clone").
+
 Not run
 =======
 

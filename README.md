@@ -19,12 +19,29 @@ review. The run table in runs/ lists every run.
 
 ## Status
 
+**Release 1.0** is the commit that adds this paragraph. Its RTL,
+constraints, flow scripts and sign-off configuration are those of commit
+ce83b2b. The commits after ce83b2b change only this README, doc/ and runs/.
+
+The release run r20 was `make release` from a clean clone of ce83b2b, with
+an empty build folder, under `env -i` with an empty HOME, at the default
+thread counts (run record "r20: release run, make release from a clean
+clone"). Both sign-off runs with the release bars ended in SIGNOFF PASS:
+`signoff run signoff/rgr.toml --release` with 28 checks passed, and
+`signoff run signoff/rgr_eco.toml --release` with 29 passed, the record and
+the mutants among them (lock is not applicable in a clone). Our own checks and the window check
+passed. The run rebuilt r19's final database byte for byte (DEF, netlist, and
+SPEF but for its date line). Its sign-off figures equal r19's, all but the
+RTL simulation's run time, so the figures below are the release's. r20 ran
+in two parts in the same clone, since a working session ended during its
+late route. The second part ran the block's sign-off again and the whole
+late change from its start.
+
 The final database is the late grid and clock-tree change (`make late`) on
 the block's signed-off database, run r19 at commit 411ba61 (run record "r19:
-the late change with the port registers' branch moved"). It is signed off:
-`signoff run signoff/rgr_eco.toml --release` on it ends in SIGNOFF PASS with
-30 checks passed, the record and the mutants among them, and our own window
-check and checks on the final database pass. The change lowered the worst
+the late change with the port registers' branch moved"). In the working
+checkout, `signoff run signoff/rgr_eco.toml --release` on it ended in
+SIGNOFF PASS with 30 checks passed, the lock among them. The change lowered the worst
 drop in its window by 24.7% on VDD and 28.2% on VSS, against a 10% target.
 Its first run, r18, failed only port skew at SS (59.2 ps against 55.6 ps),
 because the clock-pin slew step fed a new buffer from the far end of a long
@@ -33,35 +50,29 @@ net's driver, and the skew is 33.2 ps.
 
 The block before the change is signed off: one `make signoff` from a clean
 clone of commit 53386d2 with an empty build folder (run r17) ended in
-SIGNOFF PASS and reproduced r16, and `signoff run signoff/rgr.toml --release`
-on r16's build gave SIGNOFF PASS with 29 checks passed (run record "r18: the
-late grid and clock-tree change on r16").
-
-The design is **not released**: no `make release` (every stage, the late
-change and both sign-off runs with the release bars) has yet finished from a
-clean clone, so no such run has reproduced the figures below, and there is
-no release 1.0. The RTL is frozen at commit b6a8d6e (the DR-17 fix).
+SIGNOFF PASS and reproduced r16. r20 reproduced it again. The RTL is frozen
+at commit b6a8d6e (the DR-17 fix).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | +11.2 ps setup slack (r17 before the change: +12.1) | r19, 411ba61 |
-| Hold at every corner | met | +5.0 ps at FF, +8.1 ps at TT, +11.3 ps at SS | r19, 411ba61 |
-| Scan shift mode at 100 MHz | met | +505.1 ps setup at SS, hold as in the functional mode | r19, 411ba61 |
-| Port registers against the mean clock arrival | within 55.6 ps | 33.2 ps at SS, 27.9 at TT, 24.8 at FF (889 registers). r17 before the change: 47.8, 34.5, 28.0 | r19, 411ba61 |
-| Clock-pin slew at TT | at most 60 ps | 54.1 ps | r19, 411ba61 |
-| Slew of signal pins | at most 320 ps | 317.0 ps at SS, none over | r19, 411ba61 |
-| SLVT share of cells | at most 25% | 6.22% of the final cells (our own check) | r19, 411ba61 |
-| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r19, 411ba61 |
-| Starting utilization | 53% | 53% at the floorplan, 61.6% after the change | r19, 411ba61 |
-| Size | about 48,000 placed instances | 74,458 after the change (14 macros, 5,937 taps, 68,507 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r19, 411ba61 |
-| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r19, 411ba61 |
-| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW; maps in the r19 record | r19, 411ba61 |
-| Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.2% lower), our own check on sign-off's voltage files | r19, 411ba61 |
-| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e |
-| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e |
-| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r19, 411ba61 |
-| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r19, 411ba61 |
-| Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, b6a8d6e |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | +11.2 ps setup slack (r17 before the change: +12.1) | r19, 411ba61; r20, ce83b2b |
+| Hold at every corner | met | +5.0 ps at FF, +8.1 ps at TT, +11.3 ps at SS | r19, 411ba61; r20, ce83b2b |
+| Scan shift mode at 100 MHz | met | +505.1 ps setup at SS, hold as in the functional mode | r19, 411ba61; r20, ce83b2b |
+| Port registers against the mean clock arrival | within 55.6 ps | 33.2 ps at SS, 27.9 at TT, 24.8 at FF (889 registers). r17 before the change: 47.8, 34.5, 28.0 | r19, 411ba61; r20, ce83b2b |
+| Clock-pin slew at TT | at most 60 ps | 54.1 ps | r19, 411ba61; r20, ce83b2b |
+| Slew of signal pins | at most 320 ps | 317.0 ps at SS, none over | r19, 411ba61; r20, ce83b2b |
+| SLVT share of cells | at most 25% | 6.22% of the final cells (our own check) | r19, 411ba61; r20, ce83b2b |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r19, 411ba61; r20, ce83b2b |
+| Starting utilization | 53% | 53% at the floorplan, 61.6% after the change | r19, 411ba61; r20, ce83b2b |
+| Size | about 48,000 placed instances | 74,458 after the change (14 macros, 5,937 taps, 68,507 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r19, 411ba61; r20, ce83b2b |
+| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r19, 411ba61; r20, ce83b2b |
+| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW; maps in the r19 record | r19, 411ba61; r20, ce83b2b |
+| Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.2% lower), our own check on sign-off's voltage files | r19, 411ba61; r20, ce83b2b |
+| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e; r20, ce83b2b |
+| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e; r20, ce83b2b |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r19, 411ba61; r20, ce83b2b |
+| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r19, 411ba61; r20, ce83b2b |
+| Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, b6a8d6e; r20, ce83b2b |
 
 The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
@@ -72,24 +83,28 @@ r19 is the late change on r16's final database, whose DEF is r17's (run record
 closing run of the block before the change (run record "r17: closing run, make
 signoff from a clean clone").
 
-Open items:
+Open items and known weaknesses. Nothing is pending in either sign-off run.
 
-- `make release` from a clean clone, which must reproduce the figures above
-  before a release commit is named. At the default threads it takes about
-  six hours: 3 h 37 min to the block's sign-off in the clean-clone run of ce83b2b,
-  then about 2 h for the late change and 15 min for its sign-off (r19's stage
-  times), which fills a working session. That run
-  rebuilt the block's final database byte for byte (r17's DEF and netlist)
-  and its `signoff run signoff/rgr.toml --release` ended in SIGNOFF PASS,
-  but it was ended during the late change's route, so the late change and
-  its sign-off have not been reproduced (r19 record).
-- The hand-off views were built from r19's final database; the integration
-  notes give r19's figures.
+- The release run is two parts, not one uninterrupted run (r20 record). At
+  the default threads an uninterrupted `make release` takes about six and a
+  half hours: 3 h 37 min to the block's sign-off, 2 h 15 min for the late
+  change to its GDS, 30 min for its sign-off run at four threads and 9 min
+  for the checks.
+- The late change's edit is keyed on the start's sign-off parasitics, whose
+  date line changes every time the block's sign-off runs. So a second
+  `make signoff` in the same build folder redoes the whole late change
+  (about 2 h 15 min) even when nothing else changed. r20's second part did
+  this.
+- The hold margin at FF is thin: +5.0 ps, the flow's 5 ps hold margin, on
+  window paths of bank pair 0.
+- The port step of the main flow moves whole leaves.
+- The router's thread independence is shown for the main flow's three
+  routes (r18, r19 and r20 records). The late change's routes ran at 14
+  threads in r18, r19 and r20 alike.
 - The pipeline model covers puts of both granules only.
-- Known weaknesses: the hold margin at FF is thin (+5.0 ps); the port step
-  of the main flow moves whole leaves; the router's thread independence is
-  shown for the main flow's three routes (r18 and r19 records), not for the
-  late change's routes.
+- The hand-off views come from r19's final database. r20 rebuilt them the
+  same, but for the date records of the GDS and SPEF files. The
+  integration notes give r19's figures.
 
 ## Tools
 
