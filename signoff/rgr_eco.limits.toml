@@ -82,6 +82,10 @@ load_ff = 10
 # SRAM power for IR analysis, at full access
 [power]
 workload = "test=virus"
+# the virus test's full-load window, cycles 300 to 2,900 of its loop (2,888.6 ns at 1.111 ns), as
+# the locked bench's clock and stimulus place it; the fill before and the drain after are left out
+from_ns = 1059.5
+to_ns = 3948.1
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeregfile_64x64 = 1.5
@@ -90,6 +94,19 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_stream_gbps"
 min = 28.8
+
+# the power-virus load in its window: both links full, puts and gets at the banks
+[[goal]]
+figure = "bench_virus_req_busy_pct"
+min = 99.5
+
+[[goal]]
+figure = "bench_virus_rsp_busy_pct"
+min = 99.5
+
+[[goal]]
+figure = "bench_virus_bank_busy_pct"
+min = 43.5
 
 # first data beat of an uncontended get, from its header handshake
 [[goal]]
@@ -101,3 +118,15 @@ max = 12
 figure = "die_area_um2"
 min = 39450
 max = 39530
+
+# Power and area recovery of release 1.1. Release 1.0 placed 68,086 cells (68,507 after the late
+# change) from 49,770 synthesized, 10,489 of them hold buffers, and its standard cells drew
+# 40.96 mW in the virus window above (124.69 mW in all, 83.73 mW in the macros).
+[[goal]]
+figure = "placed_cells"
+max = 63000
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 38.9
