@@ -37,14 +37,16 @@ LATE_KEYS = $(abspath $(FLOW_BUILD))/late_keys
 LATE_WINDOW_INPUTS = $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR)/VSS.voltage.csv \
 	$(START_SIGNOFF_OUT)/power/instances.tsv scripts/late_window.py
 LATE_EDIT_INPUTS = $(ECO_START) $(basename $(ECO_START)).sdc $(LATE_WINDOW_FILE) eco/late_change.tcl \
-	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl flow/eco_known_pins.txt \
-	$(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
+	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl flow/eco_known_pins.txt
+LATE_EDIT_SPEFS = $(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
 LATE_ROUTE_INPUTS = $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
 
 $(LATE_KEYS)/window.key: $(LATE_WINDOW_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_WINDOW_INPUTS),$(FLOW_SETTINGS),late change)
-$(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) FORCE
-	$(call flow_key,$@,$(LATE_EDIT_INPUTS),$(FLOW_SETTINGS),late change)
+# Every sign-off run writes its date into the SPEF header, so the key reads the SPEF files without
+# that line. Otherwise a second sign-off of an unchanged start would redo the whole change.
+$(LATE_KEYS)/edit.key: $(LATE_EDIT_INPUTS) $(LATE_EDIT_SPEFS) FORCE
+	$(call flow_key,$@,$(LATE_EDIT_INPUTS) <(sed '/^\*DATE /d' $(LATE_EDIT_SPEFS)),$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/route.key: $(LATE_ROUTE_INPUTS) FORCE
 	$(call flow_key,$@,$(LATE_ROUTE_INPUTS),$(FLOW_SETTINGS) | $(LATE_ROUTE_ARGS),late change)
 $(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
