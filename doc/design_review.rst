@@ -15,7 +15,9 @@ IR check on r17's routed database read 1.82% on VDD and 1.84% on VSS at
 120.0 mW, also estimates (see the integration notes, Figures that are
 estimates). DR-12 is covered by the floorplan check run in CI, which passed
 on r04, and on r17's final database. DR-17 comes from a reading of the RTL,
-not from the review of the plan, and it is fixed in the RTL.
+not from the review of the plan, and it is fixed in the RTL. DR-18 to DR-22
+come from the review of the plan for release 1.1 and have a table of their
+own below.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,72 @@ not from the review of the plan, and it is fixed in the RTL.
        ``0x18``, also after a second core reset, a ring reset and traffic,
        and it reads ``0x10`` only after a rewrite and a write of 1, or after
        both resets.
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1, which takes back cells and standard-cell power
+with the RTL frozen, was reviewed the same way against its budgets and
+limits, and DR-18 to DR-22 came out of it. The last column names the run
+record or check that shows each one handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - serious
+     - Hold buffers are cut to 5,000 and nothing else changes. The block then
+       places 62,597 cells, the late change adds its 421 and the final
+       database fails 63,000. The saving is also only 1.5 mW, short of the
+       power goal, because hold buffers are the cheapest class.
+     - The block is budgeted at 62,400 cells and the late change at 600. The
+       power saving is planned over hold buffers, the leaf balance and the
+       wire-length buffers.
+     - ``make breakdown`` in every run record from r21 on, both goals for the
+       block and for the late change
+   * - DR-19
+     - serious
+     - The hold margin of the tree stage is lowered and judged at the tree.
+       The tree stage then inserts fewer hold buffers, and the global-route
+       repair, the repair stage and the hold round insert more into a routed
+       block.
+     - Tree stage and global route are screens only. A change is accepted on
+       the final database after the hold round, with hold buffers counted by
+       the stage that inserted them.
+     - hold buffers by stage in r21 and r22
+   * - DR-20
+     - serious
+     - The candidate list reorders the scan chains again, which the flow
+       already does a leaf at a time after the tree. Dropping the banks'
+       early clock adds 2,000 to 5,000 hold buffers on the 1,024 bank data
+       inputs. The 60 um wire bound applies to every net, not to the lanes
+       alone.
+     - Chain order and the banks' early clock stay. The wire bound is relaxed
+       only on nets that a query shows to be slack-rich. The kit's delay
+       cells for hold repair alone are added as a candidate.
+     - Power and area recovery in the specification, each cause confirmed or
+       rejected from the reports of r21 and r22
+   * - DR-21
+     - serious
+     - A trunk with balanced branches raises the mean clock arrival toward
+       release 1.0's maximum of 610 ps while it cuts skew and hold buffers,
+       and an aim on the mean rejects it.
+     - The tree is judged by skew at FF and by the unshared latency on the
+       hold-critical pairs. Mean and maximum latency are only reported.
+     - clock figures per corner in r21 and r22
+   * - DR-22
+     - serious
+     - Power and IR were averaged over the whole virus run (4,078.7 ns with
+       its fill and drain), and the window was not part of the limits. A
+       moved window could meet the power goal with no change to the design,
+       and release 1.0's IR was read below its full-load power.
+     - The full-load window (1,059.5 to 3,948.1 ns) is part of the locked
+       limits, the virus load has goals of its own, and the RTL stays frozen.
+     - sign-off's power and IR checks in the window on r21, and release 1.0's
+       figures restated from r21 in the README

@@ -943,6 +943,120 @@ beyond the 55.6 ps limit with no delay buffer left to bypass, which brought
 in the move of a single late register, and that the new M7 straps had sat on
 top of the block's own (fixed before r16).
 
+Power and area recovery
+=======================
+
+Release 1.0 placed 68,086 cells from the 49,770 of synthesis, 68,507 after
+the late change, and its standard cells drew 40.96 mW in the virus test's
+full-load window. Release 1.1 keeps the frozen RTL and must place at most
+63,000 cells after the late change and draw at most 38.9 mW in its standard
+cells. We budget 62,400 cells for the block and 600 for the late change, which
+added 421 in release 1.0. ``make breakdown`` counts the placed cells of a
+build by cause and by the stage that inserted them, follows each hold buffer
+to the pin that it serves, reports the clock arrival per corner and sums
+sign-off's power of each instance by cause (``scripts/cell_breakdown.tcl``).
+
+The causes below were read from run r21, release 1.0's flow rebuilt, and each
+change was screened in run r22 at the tree stage and at global route. A screen
+decides nothing: a repair that is skipped early is often made later on the
+routed block, so a change is kept only on the block's final database after
+the hold round, with sign-off's placement, power, timing and electrical
+checks. r21's placed cells at global route, by cause:
+
+=====================================  ==========  =====================================
+Cause                                  Cells       Inserted by
+=====================================  ==========  =====================================
+synthesized logic, flops, clock gates  46,164      synthesis
+hold buffers                           9,771       tree stage 7,078, global route 2,693
+slew and wire-length repair            4,344       placement 3,875, global route 469
+placement buffers                      2,810       placement
+clock tree buffers and dummy loads     2,069       tree stage
+clock balance buffers                  862         tree stage
+port buffers and ties                  1,087       placement and tree stage
+other clock and setup repair           278         tree stage and global route
+total                                  67,385
+=====================================  ==========  =====================================
+
+Hold buffers
+------------
+
+Hold is repaired at the tree stage with a 15 ps margin, at global route with
+10 ps, in the repair stage with 10 ps and in the hold round with 5 ps. The
+resizer picks one hold buffer by delay per area. The platform's ``*xp*``
+dont-use pattern bars the kit's delay cells HB1xp67 to HB4xp67, so every
+hold buffer of the tree stage and of global route is a BUFx2 of about 12 ps
+at FF, and 3,932 of r21's 9,771 have three or more hold buffers behind
+them on the way to the pin that they serve. An HB4xp67
+gives about 30 ps in 0.102 um2. We now free the delay cells around hold
+repair alone (``flow/delay_cells.tcl``) and bar them again at once, so that
+synthesis and slew and setup repair never use them.
+
+The repair stage and the hold round load the routed database themselves,
+and the flow's dont-use list is set by the flow's own stage scripts, not by
+``load_design``. Their repairs could therefore pick any cell of the kit, and
+their hold buffers were already HB4xp67 in release 1.0. Both set the list
+first now, and so does the late change's edit.
+
+The tree does not cause most of the hold buffers. Of the paths that r22 first
+repaired at the tree stage, about one in eight had 20 ps or more between the
+capture and the launch clock. The others are scan links and data paths
+inside one leaf or between leaves of equal arrival, inputs of the request
+link, and SRAM inputs, whose 50 ps hold the banks' early clock covers only in
+part. So neither a lower margin nor a better tree would take many of them
+away, and the banks keep their early clock.
+
+Leaf balance
+------------
+
+The tree builder puts the 90 clock gates on a tree of their own and balances
+it against the register tree only coarsely, and at the tree stage its leaves
+spread over 232 ps at SS. The leaf balance then gave every leaf more than
+100 ps ahead of the latest one a buffer of its own, a buffer a pass. In r21
+the latest were three leaves of 24 flops in the first channel, behind a chain
+of four wire-length buffers on their branch, 27 ps beyond the leaf that only
+1% of the flops follow. So 862 of the 1,218 leaves got a balance buffer, each
+toggling with the clock. The floor now counts from that 1% leaf, and the
+screen put 333 balance buffers in place of 862, for 330 more hold buffers and
+the same skew at FF.
+
+Two other tree changes were screened and left out. The builder's own level
+balance (``-balance_levels``) built exactly the same tree. A buffer ahead of
+the root cell of each subtree whose every leaf was early put 194 subtree
+buffers and 571 leaf buffers in place of 862.
+
+Wire-length buffers
+-------------------
+
+The lane repair at placement keeps every net to 60 um between buffers, about
+one bank pair and its channel. At r21's tree stage 3,571 of the 3,832
+buffers of that bound sat on paths with 400 ps or more of setup slack at SS,
+most of them 500 to 800 ps, where a lane needs its buffers for slew alone. A buffer of the bound whose
+output keeps 400 ps of slack now comes out again, and a slew repair with the
+usual 20% margin for the extraction gap follows. In the screen 3,522 came out
+and 891 went back in for slew. The removal left -29.8 ps of setup at
+placement, and the setup repair of the tree stage and of global route
+brought it back to +2.6 ps.
+
+Screens at global route
+-----------------------
+
+=====================================  ========  ======  =======  =========  ===========
+Build (run r21 or r22 screen)          Placed    Hold    Wire     Balance    Setup, hold
+=====================================  ========  ======  =======  =========  ===========
+release 1.0 (r21)                      67,385    9,771   4,248    862        +1.0, -8.1
+delay cells for hold (s1)              61,567    3,922   4,264    862        +0.1, -7.7
+s1 and slack-rich lanes (s3)           58,750    3,299   2,163    763        +2.6, -24.9
+s1 and the 1% balance floor (s5)       60,715    3,694   4,188    333        -0.0, +7.0
+s1, s3 and s5 (s6)                     58,440    3,675   2,065    204        +3.1, +5.8
+=====================================  ========  ======  =======  =========  ===========
+
+Wire counts the buffers of the wire-length bound (``wire*``). Slack is in ps
+at global route after its repair, setup at SS and hold at FF.
+Release 1.0 went from 67,385 cells at global route to 68,086 on its final
+database. The flow now carries the three changes of s6. Its standard-cell
+power can only be read on a routed database, so the power goal is judged on
+the first full run of the changed flow.
+
 Timing plan
 ===========
 

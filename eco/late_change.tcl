@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design late_start.odb late_start.sdc
+# load_design leaves out the flow's dont-use list, which the stage scripts of the flow apply
+# themselves. Without it the repair below could pick any cell of the kit.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -341,7 +344,8 @@ repair_design
 # The margins are the repair stage's: the full route after the edit moves slack by up to 10 ps
 # against the placement estimate (run record r13).
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+source [file join [file dirname [info script]] .. flow delay_cells.tcl]
+with_delay_cells {repair_timing -hold -hold_margin 10}
 report_timing_state "after repair"
 lassign [state_changes $instances_before $pins_before] repaired_insts repaired_nets
 set touched_buffers $repaired_insts

@@ -41,12 +41,25 @@ proc leaf_arrivals {} {
 # The builder balances the 90 gated subtrees against the free tree only coarsely, and on this
 # outline its leaves spread over 240 ps at the slow corner, the port registers of the request
 # link 45 ps early and those of the response control 60 ps late. The flops of a leaf more than
-# 100 ps ahead of the latest one get a buffer of their own, a buffer a pass, which leaves no port
-# register more than about 30 ps from the mean. Only the flop pins move behind the buffer, so
-# that the subtrees below the same net keep their arrival.
+# 100 ps ahead of the floor's leaf below get a buffer of their own, a buffer a pass, which
+# leaves no port register more than about 30 ps from the mean. Only the flop pins move behind the
+# buffer, so that the subtrees below the same net keep their arrival.
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaves [leaf_arrivals]
-set latest [tcl::mathfunc::max {*}[lmap {net leaf} $leaves {lindex $leaf 0}]]
+
+# The floor counts from the leaf that only 1% of the flops follow. In r21 three leaves of 24 flops,
+# behind a chain of four wire-length buffers on their branch, stood 27 ps beyond that leaf, and
+# with the floor set from them the balance gave 862 of the 1,218 leaves a buffer.
+set ranked [lsort -real -index 0 [dict values $leaves]]
+set flops [tcl::mathop::+ {*}[lmap leaf $ranked {llength [lindex $leaf 1]}]]
+set counted 0
+foreach leaf $ranked {
+  incr counted [llength [lindex $leaf 1]]
+  set latest [lindex $leaf 0]
+  if {$counted >= 0.99 * $flops} break
+}
+utl::report [format "Clock balance: the latest 1%% of %d flops start at %.1f ps, the latest leaf at %.1f ps" \
+  $flops $latest [lindex $ranked end 0]]
 set arrivals [lmap {net leaf} $leaves {lindex $leaf 0}]
 set earliest [tcl::mathfunc::min {*}$arrivals]
 dict for {net leaf} $leaves {
@@ -189,9 +202,11 @@ set ::clock_tree_built 1
 source $::env(RGR_FLOW_SDC)
 
 # setup and hold at both corners
-# The scan links between leaves of different arrival take most of the hold buffers, about 12,000,
-# which is more than the default cap of a fifth of the instances.
-repair_timing_helper -max_buffer_percent 40
+# The hold buffers can pass the default cap of a fifth of the instances: r21 inserted 7,078 BUFx2
+# here before the delay cells.
+source [file join [file dirname [info script]] delay_cells.tcl]
+repair_timing_helper -setup -max_buffer_percent 40
+with_delay_cells {repair_timing_helper -hold -max_buffer_percent 40}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -57,6 +57,8 @@ export POST_DETAIL_PLACE_TCL = $(RGR_ROOT)/flow/detail_place.tcl
 export SLEW_MARGIN = 20
 # A lane is buffered at least once every 60 um, about one bank pair and its channel.
 export RGR_LANE_WIRE_UM = 60
+# Lane buffers of the bound come out again where their output has this much setup slack at SS.
+export RGR_RICH_SLACK_PS = 400
 
 # clock tree
 # Placement keeps the single slow corner that it was tuned with. From the tree on, the flow

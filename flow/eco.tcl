@@ -2,6 +2,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# load_design leaves out the flow's dont-use list, which the stage scripts of the flow apply
+# themselves. Without it the repair below could pick any cell of the kit.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -51,7 +54,8 @@ repair_design
 repair_timing -setup -setup_margin 10
 # The hold margin covers what the route changes on the repaired paths: in r13 a 5 ps margin
 # on sign-off's parasitics left five misses of up to 4.8 ps at FF after the route.
-repair_timing -hold -hold_margin 10
+source [file join [file dirname [info script]] delay_cells.tcl]
+with_delay_cells {repair_timing -hold -hold_margin 10}
 
 # legalize new and resized cells only
 # Every other cell is locked, so legalization can't push a routed neighbour off its wires.

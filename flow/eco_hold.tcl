@@ -12,6 +12,9 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco.odb 5_route.sdc
+# load_design leaves out the flow's dont-use list, which the stage scripts of the flow apply
+# themselves. Without it the repair below could pick any cell of the kit.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -35,7 +38,8 @@ set instances_before [instance_state]
 set pins_before [net_pins]
 
 repair_design
-repair_timing -hold -hold_margin 5 -setup_margin 5
+source [file join [file dirname [info script]] delay_cells.tcl]
+with_delay_cells {repair_timing -hold -hold_margin 5 -setup_margin 5}
 report_state "after repair"
 
 # legalize the new cells only

@@ -25,7 +25,8 @@ utl::report [format "Before repair: setup WNS %.1f ps, hold WNS %.1f ps on %d en
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+source [file join [file dirname [info script]] delay_cells.tcl]
+with_delay_cells {repair_timing -hold -hold_margin 10 -max_buffer_percent 40}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -37,7 +37,7 @@ LATE_KEYS = $(abspath $(FLOW_BUILD))/late_keys
 LATE_WINDOW_INPUTS = $(ECO_START) $(START_IR_DIR)/VDD.voltage.csv $(START_IR_DIR)/VSS.voltage.csv \
 	$(START_SIGNOFF_OUT)/power/instances.tsv scripts/late_window.py
 LATE_EDIT_INPUTS = $(ECO_START) $(basename $(ECO_START)).sdc $(LATE_WINDOW_FILE) eco/late_change.tcl \
-	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl flow/eco_known_pins.txt
+	flow/eco_state.tcl flow/eco_port_arrival.tcl flow/routing_layers.tcl flow/eco_known_pins.txt flow/delay_cells.tcl
 LATE_EDIT_SPEFS = $(START_SIGNOFF_OUT)/parasitics/SS.spef $(START_SIGNOFF_OUT)/parasitics/FF.spef
 LATE_ROUTE_INPUTS = $(ECO_RESULTS)/late_edit.odb eco/late_route.tcl flow/route_retry.tcl
 
@@ -53,10 +53,10 @@ $(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl eco/late_clock_slew.tcl \
 		flow/eco_port_arrival.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_clock.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/hold2.key: $(ECO_RESULTS)/late_hold.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold2.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_hold2.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)

@@ -108,7 +108,7 @@ ORFS_LATE = $(ORFS) RGR_AFTER_PLACE=1
 
 # scan chains, clock tree and repair at both corners
 CTS_INPUTS = $(FLOW_DIR)/3_place.odb flow/scan_stitch.tcl flow/clock_tree_setup.tcl \
-	flow/clock_tree_repair.tcl flow/routing_layers.tcl flow/clock_leaf_slew.tcl scripts/clock_report.tcl \
+	flow/clock_tree_repair.tcl flow/routing_layers.tcl flow/clock_leaf_slew.tcl scripts/clock_report.tcl flow/delay_cells.tcl \
 	constraints/flow.sdc constraints/func.sdc
 
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/3_place.odb FORCE
@@ -126,7 +126,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.key
 # global route with repair
 $(FLOW_DIR)/grt.key: $(FLOW_DIR)/4_cts.odb FORCE
 	$(call flow_key,$@,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/routing_layers.tcl flow/global_route_repair.tcl \
-		flow/lane_buffers.tcl flow/clock_leaf_slew.tcl,$(FLOW_SETTINGS),detailed route)
+		flow/lane_buffers.tcl flow/clock_leaf_slew.tcl flow/delay_cells.tcl,$(FLOW_SETTINGS),detailed route)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.key
 	rm -f $@
@@ -146,7 +146,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 
 # hold round on the repaired and routed database, timed on an extraction in a session of its own
 $(FLOW_DIR)/hold.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl \
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),finishing)
 
 $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
@@ -210,7 +210,7 @@ final_picture: $(FLOW_DIR)/6_final.gds
 ECO_SIGNOFF = $(FLOW_DIR)/eco_signoff
 
 $(FLOW_DIR)/eco.key: $(FLOW_DIR)/5_route.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_port_arrival.tcl flow/eco_state.tcl flow/route_retry.tcl \
+	$(call flow_key,$@,$(FLOW_DIR)/5_route.odb flow/eco.tcl flow/eco_port_arrival.tcl flow/eco_state.tcl flow/route_retry.tcl flow/delay_cells.tcl \
 		flow/routing_layers.tcl flow/eco_known_pins.txt,$(FLOW_SETTINGS),finishing)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
