@@ -16,6 +16,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/handoff.mk
+include mk/breakdown.mk
 
 # RTL checks that CI runs on every landing
 bench:

@@ -8,9 +8,10 @@ a worktree of its own with its own build folder, at four threads, beside r21
 on 27 December from 13:14 to 15:28 UTC. s3 and s6 placed again, since their
 change sits in the placement stage. A screen accepts nothing (Power and area
 recovery in the specification): the changes are judged on the first full
-run of the changed flow. Counts are placed cells as sign-off counts them
-(``make breakdown``, and the same count by name for the screens), clock
-figures are the tree stage's own report on the placement estimate.
+run of the changed flow. Placed cells were counted on each database without
+taps, fill and macros, which gives r21's 67,385 at global route, as
+``make breakdown`` does. Clock figures are the tree stage's own report on the
+placement estimate.
 
 ==  ==========================================================  ===============
 Id  Change on top of release 1.0                                Class
