@@ -32,6 +32,8 @@ r17   clean-clone make signoff: SIGNOFF PASS  sign-off    +12.1     0         +5
 r18   late change on r16: port skew fails     sign-off    +11.2     0         +5.1    n/r       0       10,110      68,509     74,460
 r19   late change, port branch: PASS          sign-off    +11.2     0         +5.0    n/r       0       10,110      68,507     74,458
 r20   release run, clean clone: PASS          sign-off    +11.2     0         +5.0    n/r       0       10,110      68,507     74,458
+r21   release 1.0 flow rebuilt, breakdown     sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
+r22   recovery screens s1 to s6, s6 shown     GRT         +3.1      n/r       +5.8    n/r       n/r     n/r         58,440     n/r
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -50,6 +52,10 @@ database, judged with signoff/rgr_eco.toml; r19 is the same change with the
 clock-pin slew step's buffer for port registers beside its net's driver.
 r20 is ``make release`` from a clean clone of ce83b2b, in two parts in one
 clone; it rebuilt r17's block and r19's final database byte for byte.
+r21 is release 1.0's flow built again and signed off at the limits of
+release 1.1, which count power and IR drop in the virus test's full-load
+window; the late change was not run. r22 screens the recovery changes at the
+tree stage and at global route only, and its row gives screen s6.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -58,7 +64,8 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 2.63% on VDD and 2.40% on VSS at 114.6 mW, and on r11, with the register
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
 1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW, and on r14
-1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18, r19 and r20 1.82% on VDD and 1.84% on VSS at 119.8 mW.
+1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18, r19 and r20 1.82% on VDD and 1.84% on VSS at 119.8 mW. In the full-load window of the virus test, r21 read 1.85% on VDD and
+1.87% on VSS at 124.69 mW.
 
 RTL checks
 ==========

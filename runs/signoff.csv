@@ -16,8 +16,9 @@ rgr,exceptions,14
 rgr,hold_slack_ns,0.005238
 rgr,max_delays_ns,1.111
 rgr,period_ns,1.111
-rgr,power_mw,119.958
+rgr,power_mw,124.688
 rgr,setup_slack_ns,0.012144
+rgr,standard_cell_power_mw,40.9575
 rgr,synth_cells,49770
 rgr,timed_endpoints,55215
 rgr,wire_length_um,732285

@@ -19,7 +19,35 @@ review. The run table in runs/ lists every run.
 
 ## Status
 
-**Release 1.0** is commit 4e6f241 (tag `v1.0`). A clean clone of it passed
+**Release 1.1 is in progress and not signed off.** Its limits count power
+and IR drop in the virus test's full-load window (1,059.5 to 3,948.1 ns, the
+fill and drain left out), add goals on the virus load, and bound the block
+at 63,000 placed cells and 38.9 mW of standard-cell power. The flow on main
+carries the recovery changes of the specification (Power and area recovery):
+hold repair with the kit's delay cells alone, the flow's dont-use list in
+the repair scripts that load a database themselves, the leaf balance floor
+from the latest 1% of the flops, and slack-rich lane buffers taken out at
+placement. They were screened at the tree stage and at global route (run
+record "r22: recovery screens at the tree stage and at global route"), where
+the changed flow places 58,440 cells against release 1.0's 67,385. No full
+run of the changed flow has been made yet, so its routed figures, power and
+sign-off are unknown, and the two goals stand in signoff/pending for the
+block and for the late change.
+
+Release 1.0's flow rebuilt in the working checkout (run record "r21:
+release 1.0's flow rebuilt, its cells and power by cause") gives the
+starting point. Under the new limits its block sign-off passed every check
+but two: the recovery goals stand open on their pending rows, with 68,086
+placed cells and 40.96 mW of standard-cell power, and the record check
+failed because the window moved the power figure, until runs/signoff.csv
+was renewed from r21 with `--record`. In the window the block draws 124.69 mW, 83.73 mW of
+it in the macros, and its worst static drop is 1.85% on VDD and
+1.87% on VSS. Averaged over the whole virus run with its fill and drain,
+as release 1.0 was signed off, the same block read 120.0 mW and 1.82% and
+1.84% (r17). The window leaves out the cycles of low load, so the mean
+current and its drop are higher.
+
+**Release 1.0** is commit 4e6f241, signed off under the limits of its time. A clean clone of it passed
 the test command (`make ci`) in 11 min 35 s. Its RTL,
 constraints, flow scripts and sign-off configuration are those of commit
 ce83b2b. The commits after ce83b2b change only this README, doc/ and runs/.
@@ -67,7 +95,7 @@ at commit b6a8d6e (the DR-17 fix).
 | Starting utilization | 53% | 53% at the floorplan, 61.6% after the change | r19, 411ba61; r20, ce83b2b |
 | Size | about 48,000 placed instances | 74,458 after the change (14 macros, 5,937 taps, 68,507 cells), from 49,770 synthesized cells at the smallest allowed scoreboard depth, 24 | r19, 411ba61; r20, ce83b2b |
 | Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r19, 411ba61; r20, ce83b2b |
-| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW; maps in the r19 record | r19, 411ba61; r20, ce83b2b |
+| Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW over the whole virus run; maps in the r19 record. In the full-load window the block before the change reads VDD 1.85% (13.0 mV) and VSS 1.87% (13.1 mV) at 124.69 mW | r19, 411ba61; r20, ce83b2b; window: r21, b6236ec |
 | Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.2% lower), our own check on sign-off's voltage files | r19, 411ba61; r20, ce83b2b |
 | Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e; r20, ce83b2b |
 | First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e; r20, ce83b2b |
@@ -84,18 +112,36 @@ r19 is the late change on r16's final database, whose DEF is r17's (run record
 closing run of the block before the change (run record "r17: closing run, make
 signoff from a clean clone").
 
-Open items and known weaknesses. Nothing is pending in either sign-off run.
+Open items and known weaknesses of release 1.0, and of the work on 1.1.
+
+- Release 1.1's two goals are not met and stand in signoff/pending for both
+  configurations: release 1.0 places 68,086 cells in the block (68,507 after
+  the late change) against 63,000, and its standard cells draw 40.96 mW in
+  the virus window against 38.9 (r21). The changed flow on main has been
+  screened to global route only (r22).
+- The repair stage's route and the hold round's take 40 to 50 min each for a
+  few hundred to 1,383 changed nets, because the detailed router has no ECO
+  mode: each of its first passes walks every region of the die. In r21 the
+  repair stage's first two passes took 15 and 16 min at 11 threads (37.3 GB
+  peak) for 1,383 nets, and the hold round's 16 and 14 min for 144.
+  Not changed.
+- runs/signoff.csv holds the late change's power over the whole virus run
+  (119.8 mW, r19). The late change has not run at the new limits, so its
+  sign-off's record check will fail on power until such a run is recorded.
+- The region code of the breakdown script repeats that of the clock report
+  (`scripts/cell_breakdown.tcl`, `scripts/clock_report.tcl`). The clock
+  report is an input of the tree stage's key, so it was left as it is.
 
 - The release run is two parts, not one uninterrupted run (r20 record). At
   the default threads an uninterrupted `make release` takes about six and a
   half hours: 3 h 37 min to the block's sign-off, 2 h 15 min for the late
   change to its GDS, 30 min for its sign-off run at four threads and 9 min
   for the checks.
-- The late change's edit is keyed on the start's sign-off parasitics, whose
-  date line changes every time the block's sign-off runs. So a second
-  `make signoff` in the same build folder redoes the whole late change
-  (about 2 h 15 min) even when nothing else changed. r20's second part did
-  this.
+- Up to commit df162ec the late change's edit was keyed on the start's
+  sign-off parasitics with their date line, which changes with every
+  sign-off run, so a second `make signoff` in the same build folder redid the
+  whole late change (about 2 h 15 min), as r20's second part did. The key
+  now leaves that line out. No resumed release run has shown it yet.
 - The hold margin at FF is thin: +5.0 ps, the flow's 5 ps hold margin, on
   window paths of bank pair 0.
 - The port step of the main flow moves whole leaves.
@@ -132,6 +178,8 @@ and `signoff run signoff/rgr_eco.toml` for the late change, sign it off.
 | `make final_picture` | pictures of the routed layout, its clock nets and the congestion at global route |
 | `make signoff` | every stage to GDS and `signoff run signoff/rgr.toml`, then our own checks (scan shift through every chain, four-state reset simulation, Vt share and floorplan targets on the final database, IR maps per rail) and, beside them, the late change with `make late_signoff`; `ROUTE_CORES` (14) sets the detailed router's threads, `FLOW_CORES` (8) every other step's |
 | `make release` | `make signoff` with `--release` in both sign-off runs (rgr and rgr_eco), which then may leave nothing open; the release run from a clean clone |
+| `make breakdown`, `make late_breakdown` | placed cells by cause and inserting stage, hold buffers by the pins they serve and by region, clock arrival per corner on sign-off's parasitics and standard-cell power by cause, for the block's final database and for the late change's, after their sign-off runs |
+| `make stage_breakdown` | the same for the stages up to `BREAKDOWN_LAST` (default `5_1_grt`) on the placement estimate, without power, to screen a change before routing |
 | `make model` | the Murphi models (outside CI) |
 
 CI runs `.ci/run`, which calls `make ci`.
