@@ -139,5 +139,26 @@ took 65 min, 46.5 of them in the repair script, whose hold repair on the
 global-route estimate dominates it; in r22's s6 the same script took 9.5 min
 with 542 hold endpoints to repair in place of 1,871.
 
+Pictures
+========
+
+The routed layout of r21's final database, and our own IR maps of its
+sign-off run in the window (``make ir_maps``: worst drop 12.95 mV on VDD at
+the third put-buffer file and 13.09 mV on VSS at the first).
+
+.. image:: pictures/r21_final.png
+   :width: 100%
+
+.. image:: pictures/r21_ir_vdd.png
+   :width: 49%
+
+.. image:: pictures/r21_ir_vss.png
+   :width: 49%
+
 Not run: the late change, its sign-off and the hand-off views, and the
-byte-for-byte comparison with r17.
+byte-for-byte comparison with r17. After the recovery flow was committed, a
+``make final_picture`` in r21's build folder started to rebuild it from
+placement with the changed flow, and was stopped in its placement. r21's
+placement database is lost with it, and its later stage databases, its
+final database and its sign-off run are kept. The pictures were then drawn
+from the final database by the picture script alone.
