@@ -96,5 +96,16 @@ What we read from it
   the flow that the next full run takes. Its power, slew and hold on the
   routed database are not known yet.
 
-Not run: the repair stage, hold round and sign-off of any screen, and s4 and
-s2 at global route.
+Picture
+=======
+
+s6's placement, with the lane buffers of the slack-rich nets taken out
+(``scripts/place_picture.tcl`` on its placed database).
+
+.. image:: pictures/r22_s6_place.png
+   :width: 100%
+
+Not run: the repair stage, hold round and sign-off of any screen, s4 and s2
+at global route, and the placement report of s6, whose congestion estimate
+was stopped in its 34th extra iteration (the global-route stage of s6 itself
+ended with no overflow after 15 extra iterations, r21's after 10).
