@@ -683,9 +683,21 @@ before it repairs setup and hold (``flow/eco_port_arrival.tcl``). A late
 port register's branch, the pin on the output of the lowest delay buffer on
 its clock path that the builder or the leaf balance added, moves to that
 buffer's input net, and a buffer left with no load is removed. A move may not
-take any port register of the branch past 40 ps early. Early port registers
+take any port register of the branch past 40 ps early. A late port register
+with no such buffer on its path moves alone to the nearest leaf net behind
+the same clock gates whose registers all arrive within 20 ps of the mean,
+if one has a register within 15 um and its own net keeps other loads. Early port registers
 of one net share a new buffer on their clock pins, and an SRAM keeps its
 clock tap. The same step runs in the late change after its buffer edits.
+
+The move to another leaf came with the leaf balance floor of release 1.1
+(Power and area recovery), which no longer raises the early leaves and so
+lowers the mean arrival. On the routed database of r23 a register of the
+put buffer stood 72.9 ps after the mean at SS, on a leaf behind three of
+the tree's wire-length buffers and with no delay buffer on its path. It
+moved 0.9 um to a leaf at the mean, and the port registers then lay from
+-19.3 to +40.6 ps on sign-off's extraction of the routed database, before
+the repair.
 
 After the repair stage's route, a hold round (``flow/eco_hold.tcl``) times
 the routed database on an extraction made in a session of its own, repairs

@@ -18,12 +18,20 @@
 # to move. The window is narrower than sign-off's limit, since the changed clock nets are timed
 # on the placement estimate until they are routed and extracted.
 #
+# A late port register with no such buffer on its path moves to another leaf net: the nearest
+# one behind the same clock gates whose registers all arrive within half the window of the mean,
+# when the register's own net keeps other loads. r23's first repair stage found one: a register of
+# the put buffer 72.9 ps late on a leaf behind three of the tree's wire-length buffers, with no
+# delay buffer on its path, once the leaf balance floor no longer raised the mean (run record r23).
+#
 # Sourced by flow/eco.tcl after sign-off's parasitics are read. Needs /opt/signoff/sdc.tcl.
 
 namespace eval port_arrival {
   variable window [expr {[info exists ::env(RGR_PORT_WINDOW)] ? $::env(RGR_PORT_WINDOW) : 40.0}]
   variable buffer_cell BUFx4_ASAP7_75t_L
   variable inserted 0
+  # farthest a moved register may lie from the nearest register of its new leaf net, in um
+  variable rehook_reach 15.0
 }
 
 # Slow-corner arrival of clk in ps at each register clock pin: dict of dbITerm -> ps.
@@ -188,6 +196,68 @@ proc port_arrival::delay {net iterms} {
   incr inserted
 }
 
+# The clock gates on a clock path, nearest first: a register may change leaf nets only among
+# leaves behind the same gates.
+proc port_arrival::gates {path} {
+  set result {}
+  foreach inst $path {
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+      lappend result [$inst getName]
+    }
+  }
+  return $result
+}
+
+# A late register's clock pin moves to the nearest leaf net behind the same gates whose
+# registers all lie within half the window of the mean. Returns 1 when it moved.
+proc port_arrival::rehook {iterm offset arrivals mean path} {
+  variable window
+  variable rehook_reach
+  set own [$iterm getNet]
+  if {[llength [$own getITerms]] <= 2} {
+    utl::report [format "Port arrival: %s at %+.1f ps is the only load of %s and stays" \
+      [[$iterm getInst] getName] $offset [$own getName]]
+    return 0
+  }
+  set own_gates [gates $path]
+  lassign [[$iterm getInst] getLocation] x y
+  # leaf nets: the nets of the register clock pins, with their latest and earliest offset
+  set nets [dict create]
+  dict for {pin arrival} $arrivals {
+    set net [$pin getNet]
+    if {$net eq $own || [[[$pin getInst] getMaster] isBlock]} continue
+    set off [expr {$arrival - $mean}]
+    if {[dict exists $nets $net]} {
+      lassign [dict get $nets $net] low high near
+    } else {
+      lassign [list 1e9 -1e9 1e18] low high near
+    }
+    lassign [[$pin getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    dict set nets $net [list [expr {min($low, $off)}] [expr {max($high, $off)}] [expr {min($near, $distance)}] $pin]
+  }
+  set best ""
+  set best_distance [expr {$rehook_reach * 1000}]
+  dict for {net entry} $nets {
+    lassign $entry low high near pin
+    if {$low < -$window / 2.0 || $high > $window / 2.0 || $near > $best_distance} continue
+    if {[gates [clock_path $pin]] ne $own_gates} continue
+    set best $net
+    set best_distance $near
+  }
+  if {$best eq ""} {
+    utl::report [format "Port arrival: %s at %+.1f ps has no leaf net behind the same gates within %.0f um and stays" \
+      [[$iterm getInst] getName] $offset $rehook_reach]
+    return 0
+  }
+  lassign [dict get $nets $best] low high near
+  utl::report [format "Port arrival: %s at %+.1f ps moves from %s to %s (registers %+.1f to %+.1f ps, %.1f um away)" \
+    [[$iterm getInst] getName] $offset [$own getName] [$best getName] $low $high [expr {$near / 1000.0}]]
+  $iterm disconnect
+  $iterm connect $best
+  return 1
+}
+
 # One pass; returns the number of edits. With edit 0, only the report.
 proc port_arrival::pass {label {edit 1}} {
   variable window
@@ -246,9 +316,13 @@ proc port_arrival::pass {label {edit 1}} {
     if {$offset - [dict get $shift $iterm] <= $window} continue
     set child $iterm
     set branch [list $iterm]
+    set moved 0
     foreach inst [dict get $paths $iterm] {
       # an earlier move of this pass changed the path here: the next pass times it again
-      if {[dict exists $gone $inst] || [$child getNet] ne [clock_output $inst]} break
+      if {[dict exists $gone $inst] || [$child getNet] ne [clock_output $inst]} {
+        set moved 1
+        break
+      }
       if {[removable $inst]} {
         set delay [buffer_delay $inst]
         set lowest [tcl::mathfunc::min {*}[lmap other $branch {
@@ -265,12 +339,20 @@ proc port_arrival::pass {label {edit 1}} {
             dict set gone $inst 1
           }
           incr edits
+          set moved 1
           break
         }
       }
       # the next branch up: this instance's clock input
       set child [clock_input $inst]
       set branch [dict get $below $inst]
+    }
+    # no buffer to bypass: the register alone moves to an earlier leaf net (after a move above
+    # it, the next pass times it first)
+    if {!$moved && ![[[$iterm getInst] getMaster] isBlock]
+        && [rehook $iterm $offset $arrivals $mean [dict get $paths $iterm]]} {
+      dict set shift $iterm $offset
+      incr edits
     }
   }
   dict for {net iterms} $early {
