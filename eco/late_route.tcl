@@ -9,9 +9,7 @@ source [file join [file dirname [info script]] .. flow route_retry.tcl]
 route_retry::run -output_drc $::env(REPORTS_DIR)/5_late_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/late_maze.log -drc_report_iter_step 1 -verbose 1 \
   {*}$::env(LATE_ROUTE_ARGS)
-set stream [open $::env(REPORTS_DIR)/5_late_route_drc.rpt]
-utl::report "LATE [regexp -all {violation type:} [read $stream]] router markers left"
-close $stream
+route_retry::markers $::env(REPORTS_DIR)/5_late_route_drc.rpt LATE
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

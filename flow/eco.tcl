@@ -122,9 +122,7 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt -allow_congestion
 source [file join [file dirname [info script]] route_retry.tcl]
 route_retry::run -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-utl::report "ECO: [regexp -all {violation type:} [read $stream]] router markers left"
-close $stream
+route_retry::markers $::env(REPORTS_DIR)/5_eco_drc.rpt ECO:
 
 # fill and checks
 filler_placement $::env(FILL_CELLS)

@@ -74,9 +74,7 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -allow_congestion
 source [file join [file dirname [info script]] route_retry.tcl]
 route_retry::run -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
-set stream [open $::env(REPORTS_DIR)/5_hold_drc.rpt]
-utl::report "HOLD: [regexp -all {violation type:} [read $stream]] router markers left"
-close $stream
+route_retry::markers $::env(REPORTS_DIR)/5_hold_drc.rpt HOLD:
 
 filler_placement $::env(FILL_CELLS)
 global_connect

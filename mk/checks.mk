@@ -15,12 +15,12 @@ IR_DIR ?= $(SIGNOFF_OUT)/ir
 IR_SUPPLY ?=
 
 .PHONY: own_checks own_checks_bad scan_shift scan_shift_bad xcheck xcheck_rtl xcheck_synth xcheck_final \
-	xcheck_bad floorplan_final floorplan_final_bad ir_maps ir_maps_bad
+	xcheck_bad floorplan_final floorplan_final_bad ir_maps ir_maps_bad route_retry_bad
 
 own_checks: scan_shift xcheck floorplan_final ir_maps
 
 # Each check on a bad input, which passes only when the check fails there.
-own_checks_bad: scan_shift_bad xcheck_bad floorplan_final_bad ir_maps_bad
+own_checks_bad: scan_shift_bad xcheck_bad floorplan_final_bad ir_maps_bad route_retry_bad
 
 # A simulation that stops on a missing input or a time-out prints no verdict line, and the grep
 # of the target that follows then fails.
@@ -102,3 +102,11 @@ ir_maps_bad:
 	python3 scripts/ir_maps.py --out $(CHECKS_DIR)/ir_bad --supply 0.7 tests/cases/truncated.voltage.csv \
 		> $(CHECKS_DIR)/ir_maps_bad.log 2>&1; cat $(CHECKS_DIR)/ir_maps_bad.log
 	grep -q 'FAIL .*unparsed line' $(CHECKS_DIR)/ir_maps_bad.log
+
+# The route guard of flow/route_retry.tcl on a router report with one marker, which must stop
+# the stage, and on a DRT-1231 line, whose pin it must name.
+route_retry_bad:
+	@mkdir -p $(CHECKS_DIR)
+	openroad -no_init -no_splash -exit tests/cases/route_retry_bad.tcl > $(CHECKS_DIR)/route_retry_bad.log 2>&1; \
+		cat $(CHECKS_DIR)/route_retry_bad.log
+	grep -q '^route_retry_bad: FAIL as expected: TEST the route left 1 markers' $(CHECKS_DIR)/route_retry_bad.log

@@ -83,10 +83,10 @@ $(ECO_RESULTS)/late_edit.odb: $(LATE_KEYS)/edit.key
 # detailed route, filler and supplies
 $(ECO_RESULTS)/late_route.odb: $(LATE_KEYS)/route.key
 	rm -f $@
-	LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' \
+	$(call route_attempts,LATE_ROUTE_ARGS='$(LATE_ROUTE_ARGS)' \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_ROUTE_CORES)) \
 		run RUN_SCRIPT=$(abspath eco/late_route.tcl) \
-		RUN_LOG_NAME_STEM=5_6_late_route
+		RUN_LOG_NAME_STEM=5_6_late_route,$(ECO_DIR)/logs/5_6_late_route.log,$(ECO_DIR)/late_route_rip_pins.txt)
 	test -f $@
 
 # Clock-pin slew of the routed change: register clock pins over 60 ps at SS move to a new BUFx8,
@@ -118,9 +118,9 @@ define late_hold_round
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(ECO_RESULTS)/5_hold_in.spef \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=$(3)_extract
-	RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(2) \
+	$(call route_attempts,RGR_ROUTE_THREADS=$(ECO_ROUTE_CORES) RGR_HOLD_SPEF=$(ECO_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(2) \
 		$(ECO_ROUTE_WRAPPER) $(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
-		RUN_LOG_NAME_STEM=$(3)
+		RUN_LOG_NAME_STEM=$(3),$(ECO_DIR)/logs/$(3).log,$(ECO_DIR)/$(3)_rip_pins.txt)
 	grep '^HOLD' $(ECO_DIR)/logs/$(3).log
 	test -f $(2)
 endef

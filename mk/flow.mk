@@ -30,6 +30,20 @@ endef
 
 FLOW_SETTINGS = $(FLOW_DONT_USE) | $(SB_DEPTH) | $(FLOW_ARGS)
 
+# A script with a detailed route after an edit, run up to three times: when its route stopped
+# on pins without access point (DRT-1231), flow/route_retry.tcl wrote them to the pins file and
+# the next attempt, in a new session, rips up their nets first. Each failed attempt keeps its log.
+# $(1) command, $(2) its log, $(3) pins file
+define route_attempts
+	rm -f $(3)
+	for attempt in 1 2 3; do \
+		if RGR_RIP_PINS=$(3) $(1); then exit 0; fi; \
+		cp $(2) $(basename $(2))_attempt$$attempt.log; \
+		grep -q '^route_retry: DRT-1231' $(2) && test $$attempt -lt 3 || exit 1; \
+		echo "Route: DRT-1231 in attempt $$attempt ($$(tr '\n' ' ' < $(3))), the stage runs again"; \
+	done
+endef
+
 .PHONY: synth floorplan place place_report check_floorplan cts grt route eco hold final gds final_timing final_picture \
 	check_scan FORCE
 synth: $(FLOW_DIR)/1_synth.v
@@ -154,8 +168,9 @@ $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
 	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(FLOW_RESULTS)/5_hold_in.spef \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_5_hold_extract
-	RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb \
-		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) RUN_LOG_NAME_STEM=5_5_hold
+	$(call route_attempts,RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef \
+		RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb $(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
+		RUN_LOG_NAME_STEM=5_5_hold,$(FLOW_DIR)/logs/5_5_hold.log,$(FLOW_DIR)/hold_rip_pins.txt)
 	grep '^HOLD' $(FLOW_DIR)/logs/5_5_hold.log
 	cp $(FLOW_RESULTS)/5_hold.odb $@
 
@@ -220,8 +235,8 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key
 	cp $(FLOW_DIR)/5_route.odb $(FLOW_RESULTS)/6_final.odb
 	signoff run signoff/rgr.toml --only parasitics --out $(ECO_SIGNOFF) -j $(FLOW_CORES) \
 		> $(FLOW_DIR)/logs/5_4_eco_signoff.log 2>&1 || { tail $(FLOW_DIR)/logs/5_4_eco_signoff.log; exit 1; }
-	RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb RGR_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef \
-		RGR_ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
-		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(call route_attempts,RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_ECO_DB=$(FLOW_RESULTS)/5_eco.odb \
+		RGR_ECO_SPEF_SLOW=$(ECO_SIGNOFF)/parasitics/SS.spef RGR_ECO_SPEF_FAST=$(ECO_SIGNOFF)/parasitics/FF.spef \
+		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(FLOW_DIR)/logs/5_4_eco.log,$(FLOW_DIR)/eco_rip_pins.txt)
 	grep '^ECO' $(FLOW_DIR)/logs/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_eco.odb $@
