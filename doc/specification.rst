@@ -706,6 +706,16 @@ locked and routes only the nets whose pins changed. On r15 the repair
 stage's route had left hold at -4.7 ps on 23 endpoints from a 10 ps margin
 on its own timing.
 
+The routes after an edit (the repair stage, the hold round and the late
+change's routes) can stop on a pin without access point (DRT-1231), on a net
+that the edit did not touch. The stage then runs again in a new session,
+which rips up the nets of those pins before it routes, up to three attempts
+(``flow/route_retry.tcl``, ``route_attempts`` in ``mk/flow.mk``). Started
+again in the same session, as before r23, the router ended r23's third
+attempt with 1,449 markers that 25 more passes did not change. A route that
+leaves any marker now fails its stage, and ``flow/eco_known_pins.txt`` lists
+the pins that stopped earlier routes, whose nets are ripped up first.
+
 Last timing misses after the route are taken by threshold-voltage swaps on
 the routed database (``flow/vt_swap.tcl``, ahead of the finishing step of
 the main flow and of the late change). An LVT cell and its SLVT twin have the
