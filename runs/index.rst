@@ -34,6 +34,7 @@ r19   late change, port branch: PASS          sign-off    +11.2     0         +5
 r20   release run, clean clone: PASS          sign-off    +11.2     0         +5.0    n/r       0       10,110      68,507     74,458
 r21   release 1.0 flow rebuilt, breakdown     sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
 r22   recovery screens s1 to s6, s6 shown     GRT         +3.1      n/r       +5.8    n/r       n/r     n/r         58,440     n/r
+r23   recovery flow's block: slew fails       sign-off    +1.6      0         +6.5    n/r       0       9,317       58,560     64,511
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -55,7 +56,10 @@ clone; it rebuilt r17's block and r19's final database byte for byte.
 r21 is release 1.0's flow built again and signed off at the limits of
 release 1.1, which count power and IR drop in the virus test's full-load
 window; the late change was not run. r22 screens the recovery changes at the
-tree stage and at global route only, and its row gives screen s6.
+tree stage and at global route only, and its row gives screen s6. r23 is the
+recovery flow's block to GDS, from s6's global route, in three starts of its
+repair stage; its sign-off passed both goals and failed on three pins over
+the slew limit.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the

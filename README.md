@@ -29,10 +29,17 @@ the repair scripts that load a database themselves, the leaf balance floor
 from the latest 1% of the flops, and slack-rich lane buffers taken out at
 placement. They were screened at the tree stage and at global route (run
 record "r22: recovery screens at the tree stage and at global route"), where
-the changed flow places 58,440 cells against release 1.0's 67,385. No full
-run of the changed flow has been made yet, so its routed figures, power and
-sign-off are unknown, and the two goals stand in signoff/pending for the
-block and for the late change.
+the changed flow places 58,440 cells against release 1.0's 67,385. The first
+full run of the changed flow, r23 (run record "r23: the recovery flow's
+block to GDS and its sign-off"), took the block to GDS and its sign-off:
+58,560 placed cells and 36.92 mW of standard-cell power in the window
+(120.65 mW in all), so both goals pass for the block, and their pending rows
+for the block are removed. Its sign-off failed on three signal pins over the
+320 ps slew limit (379.5 ps at SS, on one net behind a wire buffer), which
+is open, and on the record check, whose figures moved with the recovery.
+Setup +1.6 ps at SS, hold +6.5 ps at FF, port skew 40.6 ps at SS, drop 1.83%
+on VDD and 1.79% on VSS. The late change has not run on it, so the two goals
+stand pending for the late change.
 
 Release 1.0's flow rebuilt in the working checkout (run record "r21:
 release 1.0's flow rebuilt, its cells and power by cause") gives the
@@ -114,17 +121,24 @@ signoff from a clean clone").
 
 Open items and known weaknesses of release 1.0, and of the work on 1.1.
 
-- Release 1.1's two goals are not met and stand in signoff/pending for both
-  configurations: release 1.0 places 68,086 cells in the block (68,507 after
-  the late change) against 63,000, and its standard cells draw 40.96 mW in
-  the virus window against 38.9 (r21). The changed flow on main has been
-  screened to global route only (r22).
-- The repair stage's route and the hold round's take 40 to 50 min each for a
-  few hundred to 1,383 changed nets, because the detailed router has no ECO
-  mode: each of its first passes walks every region of the die. In r21 the
-  repair stage's first two passes took 15 and 16 min at 11 threads (37.3 GB
-  peak) for 1,383 nets, and the hold round's 16 and 14 min for 144.
-  Not changed.
+- Release 1.1's two goals pass for the block on r23 (58,560 placed cells,
+  36.92 mW) and stand in signoff/pending for the late change, which has not
+  run on the changed flow (release 1.0: 68,086 cells in the block, 68,507
+  after the late change, and 40.96 mW in the virus window, r21).
+- The repair stage's route and the hold round's take 30 to 50 min each for
+  8 to 1,383 changed nets: the detailed router's incremental mode keeps the
+  routed nets, but each of its first passes builds and checks every region
+  of the die. In r21 the repair stage's first two passes took 15 and 16 min
+  at 11 threads (37.3 GB peak) for 1,383 nets, and the hold round's 16 and
+  14 min for 144; in r23 the hold round took 36 min for 8 nets. Not changed.
+- r23's block fails sign-off's slew limit on three pins of one net behind a
+  wire buffer (379.5 ps against 320). Open.
+- The lower leaf balance floor of 1.1 raised the clk skew at FF from 101.0
+  to 118.9 ps (r21 against r23) while the hold buffers fell from 10,489 to
+  3,792.
+- A route after an edit that stops on DRT-1231 now starts again in a new
+  session (three attempts at most). The loop itself has not yet been seen to
+  run on the design, since the two pins of r23 are now ripped up first.
 - runs/signoff.csv holds the late change's power over the whole virus run
   (119.8 mW, r19). The late change has not run at the new limits, so its
   sign-off's record check will fail on power until such a run is recorded.
