@@ -37,7 +37,15 @@ source [file join [file dirname [info script]] eco_state.tcl]
 set instances_before [instance_state]
 set pins_before [net_pins]
 
+# Load pins still over the slew limit after repair_design, which estimates the nets it visits
+# from placement and left r23's worst one, get a buffer halfway to them
+# (flow/eco_slew_split.tcl); a second repair_design gives the new nets the placement estimate.
 repair_design
+source [file join [file dirname [info script]] eco_slew_split.tcl]
+if {[slew_split::run hold]} {
+  repair_design
+  slew_split::report_nets hold
+}
 source [file join [file dirname [info script]] delay_cells.tcl]
 with_delay_cells {repair_timing -hold -hold_margin 5 -setup_margin 5}
 report_state "after repair"
@@ -76,6 +84,7 @@ source [file join [file dirname [info script]] route_retry.tcl]
 route_retry::run -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
 route_retry::markers $::env(REPORTS_DIR)/5_hold_drc.rpt HOLD:
 
+slew_split::drop_empty
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

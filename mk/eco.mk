@@ -53,10 +53,10 @@ $(LATE_KEYS)/clock.key: $(ECO_RESULTS)/late_route.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_route.odb flow/extract_spef.tcl eco/late_clock_slew.tcl \
 		flow/eco_port_arrival.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/hold.key: $(ECO_RESULTS)/late_clock.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
+	$(call flow_key,$@,$(ECO_RESULTS)/late_clock.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/hold2.key: $(ECO_RESULTS)/late_hold.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold2.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_hold2.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)

@@ -160,7 +160,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 
 # hold round on the repaired and routed database, timed on an extraction in a session of its own
 $(FLOW_DIR)/hold.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_state.tcl flow/delay_cells.tcl \
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),finishing)
 
 $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key

@@ -582,7 +582,7 @@ proc cause_of {name master type signal clock synthesized} {
       return $cause
     }
   }
-  if {[regexp {^(wire|max_length|load_slew|fanout)[0-9]+$} $name]} {
+  if {[regexp {^(wire|max_length|load_slew|fanout)[0-9]+$} $name] || [regexp {^slew_split_[0-9]+$} $name]} {
     return [expr {$clock ? "clock net wire repair" : "slew and wire repair"}]
   }
   if {[string match ICG* $master]} {
