@@ -706,6 +706,25 @@ locked and routes only the nets whose pins changed. On r15 the repair
 stage's route had left hold at -4.7 ps on 23 endpoints from a 10 ps margin
 on its own timing.
 
+The hold round also mends the slew misses that ``repair_design`` leaves on
+the extraction (``flow/eco_slew_split.tcl``). ``repair_design`` estimates
+the nets it visits from placement: on r23's hold-round input it counted two
+slew violations elsewhere and left net17942, whose three far NAND2 inputs
+read up to 380.1 ps at SS against the 320 ps limit. The net's driver, a
+BUFx24 wire buffer, stands at x 207 um and its loads at x 248 to 311 um;
+its routed wire is 240 um long on M2 to M7 where a Steiner tree of its pins
+is about 120 um. After ``repair_design``, each net with a load pin within
+5 ps of the limit on the extraction gets one BUFx8 of its driver's
+threshold voltage, halfway between the driver and the centre of those
+pins, which takes them and every load nearer to it than to the driver. The
+net's pins move to two new nets, so that a second ``repair_design`` gives
+both the placement estimate: the timer keeps a read net's parasitics after
+its pins change, and destroying the old net at once stopped that repair
+(EST-0104), so the emptied net is destroyed after the route. The new buffer
+is legalized and routed with the round's hold buffers. On r23's hold-round
+input, tried outside the flow, the split put net17942's loads at 59.0 ps on
+the placement estimate.
+
 The routes after an edit (the repair stage, the hold round and the late
 change's routes) can stop on a pin without access point (DRT-1231), on a net
 that the edit did not touch. The stage then runs again in a new session,

@@ -35,6 +35,7 @@ r20   release run, clean clone: PASS          sign-off    +11.2     0         +5
 r21   release 1.0 flow rebuilt, breakdown     sign-off    +12.1     0         +5.2    n/r       0       10,067      68,086     74,037
 r22   recovery screens s1 to s6, s6 shown     GRT         +3.1      n/r       +5.8    n/r       n/r     n/r         58,440     n/r
 r23   recovery flow's block: slew fails       sign-off    +1.6      0         +6.5    n/r       0       9,317       58,560     64,511
+r24   slew split on r23's hold round          sign-off    +1.6      0         +6.5    n/r       0       9,318       58,561     64,512
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -59,7 +60,9 @@ window; the late change was not run. r22 screens the recovery changes at the
 tree stage and at global route only, and its row gives screen s6. r23 is the
 recovery flow's block to GDS, from s6's global route, in three starts of its
 repair stage; its sign-off passed both goals and failed on three pins over
-the slew limit.
+the slew limit. r24 reruns r23 from its hold round with the slew split; its
+row gives the block, whose sign-off failed only the record check against
+release 1.0's figures before runs/signoff.csv was renewed from it.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -69,7 +72,7 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
 1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW, and on r14
 1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18, r19 and r20 1.82% on VDD and 1.84% on VSS at 119.8 mW. In the full-load window of the virus test, r21 read 1.85% on VDD and
-1.87% on VSS at 124.69 mW.
+1.87% on VSS at 124.69 mW, r23 and r24 1.83% on VDD and 1.79% on VSS at 120.6 mW.
 
 RTL checks
 ==========

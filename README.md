@@ -35,11 +35,17 @@ block to GDS and its sign-off"), took the block to GDS and its sign-off:
 58,560 placed cells and 36.92 mW of standard-cell power in the window
 (120.65 mW in all), so both goals pass for the block, and their pending rows
 for the block are removed. Its sign-off failed on three signal pins over the
-320 ps slew limit (379.5 ps at SS, on one net behind a wire buffer), which
-is open, and on the record check, whose figures moved with the recovery.
-Setup +1.6 ps at SS, hold +6.5 ps at FF, port skew 40.6 ps at SS, drop 1.83%
-on VDD and 1.79% on VSS. The late change has not run on it, so the two goals
-stand pending for the late change.
+320 ps slew limit (379.5 ps at SS, on one net behind a wire buffer) and on
+the record check, whose figures moved with the recovery. The hold round now
+gives a net that repair_design leaves over the slew limit a buffer halfway
+to its far loads (Finishing in the specification). r24 (run record "r24:
+the hold round's slew split on r23, and the late change on it") reran r23
+from its hold round: the block's sign-off failed only the record check,
+against release 1.0's figures, and runs/signoff.csv was renewed from it.
+58,561 placed cells, 36.92 mW of standard-cell power (120.64 mW in all),
+setup +1.6 ps at SS, hold +6.5 ps at FF, worst signal slew 314.7 ps, port
+skew 40.5 ps at SS, drop 1.83% on VDD and 1.79% on VSS. The late change on
+r24 is described in the same record.
 
 Release 1.0's flow rebuilt in the working checkout (run record "r21:
 release 1.0's flow rebuilt, its cells and power by cause") gives the
@@ -131,14 +137,24 @@ Open items and known weaknesses of release 1.0, and of the work on 1.1.
   of the die. In r21 the repair stage's first two passes took 15 and 16 min
   at 11 threads (37.3 GB peak) for 1,383 nets, and the hold round's 16 and
   14 min for 144; in r23 the hold round took 36 min for 8 nets. Not changed.
-- r23's block fails sign-off's slew limit on three pins of one net behind a
-  wire buffer (379.5 ps against 320). Open.
+- r23's block failed sign-off's slew limit on three pins of one net behind
+  a wire buffer (379.5 ps against 320), which repair_design, estimating
+  from placement, had left; the hold round's slew split took it out in r24.
+  The worst signal pin of r24 is at 314.7 ps at SS, 5.3 ps under the limit.
+- The repair stage's port step edits clock nets in odb and then reads the
+  placement estimate and sign-off's extraction again. The timer then keeps
+  the extraction's old wire on each net whose pins changed (STA-1651
+  warnings in r23's repair stage), so the step's own check after its edit
+  and the repair that follows time those clock nets on stale parasitics.
+  The hold round and sign-off time the routed result on fresh extractions.
+  Not changed.
 - The lower leaf balance floor of 1.1 raised the clk skew at FF from 101.0
   to 118.9 ps (r21 against r23) while the hold buffers fell from 10,489 to
   3,792.
 - A route after an edit that stops on DRT-1231 now starts again in a new
-  session (three attempts at most). The loop itself has not yet been seen to
-  run on the design, since the two pins of r23 are now ripped up first.
+  session (three attempts at most). In r24 the late change's route stopped
+  on DRT-1231 after 37 min (``u_bank_array.trunk_enable[2]$_SDFF_PP0_/D``)
+  and its second attempt ripped that net up first.
 - runs/signoff.csv holds the late change's power over the whole virus run
   (119.8 mW, r19). The late change has not run at the new limits, so its
   sign-off's record check will fail on power until such a run is recorded.
