@@ -23,6 +23,7 @@ namespace eval slew_split {
   variable buffer_base BUFx8_ASAP7_75t_
   variable made 0
   variable emptied {}
+  variable buffers {}
 }
 
 # load pins over the bar, from the timer's own report with the bar as the design's limit; the
@@ -49,6 +50,7 @@ proc slew_split::run {label} {
   variable buffer_base
   variable made
   variable emptied
+  variable buffers
   set block [ord::get_db_block]
   set far [dict create]
   foreach {name slew} [pins_over] {
@@ -105,9 +107,20 @@ proc slew_split::run {label} {
     # on r23), while a new net takes the placement estimate at the next repair. Destroying the
     # old net at once stopped that repair (EST-0104, inconsistent parasitics state), so
     # slew_split::drop_empty destroys it once the repairs are done.
+    # The next index whose names are free: the late change's hold rounds start from a
+    # database that already holds the block's splits (in r24 the late change's first round
+    # stopped on ODB-0440 when it reused slew_split_net_0).
+    while {[$block findInst slew_split_$made] ne "NULL" || [$block findNet slew_split_in_$made] ne "NULL"
+           || [$block findNet slew_split_net_$made] ne "NULL"} {
+      incr made
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_base$vt] slew_split_$made]
     set input [odb::dbNet_create $block slew_split_in_$made]
     set output [odb::dbNet_create $block slew_split_net_$made]
+    if {$buffer eq "NULL" || $input eq "NULL" || $output eq "NULL"} {
+      error "slew_split: slew_split_$made or its nets could not be made"
+    }
+    lappend buffers $buffer
     set total [expr {[llength [$net getITerms]] - 1}]
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -138,12 +151,10 @@ proc slew_split::run {label} {
 
 # worst slew on the pins of the nets that a split made or changed, with the timer's parasitics
 proc slew_split::report_nets {label} {
-  variable made
-  set block [ord::get_db_block]
-  for {set i 0} {$i < $made} {incr i} {
-    set buffer [$block findInst slew_split_$i]
+  variable buffers
+  foreach buffer $buffers {
     foreach term {A Y} {
-      set net [get_nets -of_objects [sta::find_pin slew_split_$i/$term]]
+      set net [get_nets -of_objects [sta::find_pin [$buffer getName]/$term]]
       set worst 0.0
       foreach pin [get_pins -of_objects $net] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
