@@ -78,11 +78,18 @@ foreach net $changed_nets {
 }
 utl::report "HOLD: [llength $changed_insts] new or resized cells, [llength $changed_nets] nets routed again"
 global_connect
-source [file join [file dirname [info script]] routing_layers.tcl]
-global_route -allow_congestion
 source [file join [file dirname [info script]] route_retry.tcl]
-route_retry::run -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
-route_retry::markers $::env(REPORTS_DIR)/5_hold_drc.rpt HOLD:
+# A round that changed nothing does not route: the router's incremental mode builds and checks
+# every region of the die however few nets changed, and r24's second hold round of the late
+# change took about 30 min to route none.
+if {[llength $changed_insts] || [llength $changed_nets] || [llength [route_retry::earlier_pins]]} {
+  source [file join [file dirname [info script]] routing_layers.tcl]
+  global_route -allow_congestion
+  route_retry::run -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -drc_report_iter_step 5 -verbose 1
+  route_retry::markers $::env(REPORTS_DIR)/5_hold_drc.rpt HOLD:
+} else {
+  utl::report "HOLD: nothing changed, no route"
+}
 
 slew_split::drop_empty
 filler_placement $::env(FILL_CELLS)
