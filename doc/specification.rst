@@ -704,7 +704,10 @@ the routed database on an extraction made in a session of its own, repairs
 hold with a 5 ps margin, legalizes the new buffers with every other cell
 locked and routes only the nets whose pins changed. On r15 the repair
 stage's route had left hold at -4.7 ps on 23 endpoints from a 10 ps margin
-on its own timing.
+on its own timing. A round that changes no cell and no net does not route:
+the router's incremental mode builds and checks every region of the die
+however few nets changed, and the late change's second hold round in r24,
+which changed nothing, took about 30 min in its route.
 
 The hold round also mends the slew misses that ``repair_design`` leaves on
 the extraction (``flow/eco_slew_split.tcl``). ``repair_design`` estimates
