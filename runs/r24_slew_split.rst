@@ -45,7 +45,15 @@ runs/signoff.csv was then renewed for the block from r24 with
 (cell area, power, standard-cell power, wire length; its goals check
 errored, since a run without the bench measures no bench figure) and
 ``--only slack,record --record`` (setup and hold slack). A full sign-off
-run of the block after the renewal has not run yet.
+run of the block after the renewal (``signoff run signoff/rgr.toml -j 3``,
+its own ``--out``) started at 04:40, beside the late change; see "Not
+finished" below.
+
+Our own checks on the block passed (``make signoff``'s own_checks): scan
+shift through 17 chains in 1,616 cycles, the four-state reset with 11
+control outputs known in 221 samples on the RTL, the synthesized and the
+final netlist, the floorplan targets with SLVT at 6.30% of 58,561 cells,
+and the IR maps.
 
 ============================  ==============  ==============  ==============
 Figure                        r21 (1.0 flow)  r23             r24
@@ -120,3 +128,57 @@ build folder):
 
 .. image:: pictures/r24_final.png
    :width: 100%
+
+Late change
+===========
+
+``make signoff`` ran the late change on r24's block beside our own checks.
+
+==================  ===========  ==============================================
+Step                Time (UTC)   Notes
+==================  ===========  ==============================================
+edit                02:06-02:10  window channel0 and trunk0 (bank pair 0);
+                                 2 leaf clock buffers split, 14 moved, 12
+                                 resized; repair 12 cells, setup +10.4 ps,
+                                 hold +10.3 ps on the placement estimate;
+                                 straps added; 2,064 nets to route again
+route, attempt 1    02:10-02:47  stopped on DRT-1231 at
+                                 ``u_bank_array.trunk_enable[2]$_SDFF_PP0_/D``,
+                                 which the edit had not touched; the pin went
+                                 to the pins file and the stage ran again
+route, attempt 2    02:47-03:41  the pin's net ripped up first; 50.6 min at 14
+                                 threads (35.3 GB peak), 0 markers
+clock-pin slew      03:41-03:43  no register clock pin over 60 ps at SS
+hold round 1        03:43-03:46  stopped on ODB-0440: the slew split reused
+                                 the name slew_split_net_0, which the block's
+                                 round had made. Fixed in commit 86e765b
+                                 (next free index), and ``make late`` started
+                                 again at 03:55 from this step
+hold round 1        03:55-04:52  own extraction before: setup +12.2 ps, hold
+                                 -3.4 ps on 5 endpoints, 14 slew misses.
+                                 repair_design took 8 nets; the split gave
+                                 four nets a buffer (349.5, 336.1, 316.9 and
+                                 316.1 ps before, 36 to 92 ps after on the
+                                 placement estimate); hold +5.0 ps. 73 new or
+                                 resized cells, 150 nets routed again; route
+                                 39.4 min (38.4 GB peak), 0 markers
+hold round 2        04:52-       own extraction: hold +5.2 ps, 0 slew misses;
+                                 no cell and no net changed, and its route of
+                                 the whole die still ran (0th pass 143
+                                 markers, about 20 min, with the block's
+                                 sign-off beside it). Commit 5f5ec27 skips the
+                                 route of a round that changes nothing, for
+                                 the next run
+==================  ===========  ==============================================
+
+Not finished
+============
+
+At the end of the working session the late change was in its second hold
+round's route and the block's full sign-off run after the renewal was
+still running; both were ended with the session. Not run on r24: the late
+change's finishing step, GDS and sign-off, its window check and own checks,
+``make late_breakdown``, the hand-off views. The two goals' pending rows of
+the late change stay. Since commit 5f5ec27 changes the hold round script,
+the next ``make late`` in this build folder runs the late change's hold
+rounds again from the clock-pin slew step's database.

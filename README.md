@@ -45,7 +45,9 @@ against release 1.0's figures, and runs/signoff.csv was renewed from it.
 58,561 placed cells, 36.92 mW of standard-cell power (120.64 mW in all),
 setup +1.6 ps at SS, hold +6.5 ps at FF, worst signal slew 314.7 ps, port
 skew 40.5 ps at SS, drop 1.83% on VDD and 1.79% on VSS. The late change on
-r24 is described in the same record.
+r24 ran through its edit, route and first hold round in the working
+session and did not reach its GDS and sign-off (same record), so the two
+goals stay pending for the late change, and 1.1 is not released.
 
 Release 1.0's flow rebuilt in the working checkout (run record "r21:
 release 1.0's flow rebuilt, its cells and power by cause") gives the
