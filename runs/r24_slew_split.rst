@@ -46,8 +46,7 @@ runs/signoff.csv was then renewed for the block from r24 with
 errored, since a run without the bench measures no bench figure) and
 ``--only slack,record --record`` (setup and hold slack). A full sign-off
 run of the block after the renewal (``signoff run signoff/rgr.toml -j 3``,
-its own ``--out``) started at 04:40, beside the late change; see "Not
-finished" below.
+its own ``--out``): see "Not finished" below.
 
 Our own checks on the block passed (``make signoff``'s own_checks): scan
 shift through 17 chains in 1,616 cycles, the four-state reset with 11
@@ -162,23 +161,33 @@ hold round 1        03:55-04:52  own extraction before: setup +12.2 ps, hold
                                  placement estimate); hold +5.0 ps. 73 new or
                                  resized cells, 150 nets routed again; route
                                  39.4 min (38.4 GB peak), 0 markers
-hold round 2        04:52-       own extraction: hold +5.2 ps, 0 slew misses;
+hold round 2        04:52-05:27  own extraction: hold +5.2 ps, 0 slew misses;
                                  no cell and no net changed, and its route of
                                  the whole die still ran (0th pass 143
-                                 markers, about 20 min, with the block's
-                                 sign-off beside it). Commit 5f5ec27 skips the
-                                 route of a round that changes nothing, for
-                                 the next run
+                                 markers, about 20 min), 0 markers. The round then
+                                 stopped with a Tcl error after its route:
+                                 commit 5f5ec27, which skips the route of a
+                                 round that changes nothing, had changed
+                                 ``flow/eco_hold.tcl`` while this session ran
+                                 it, and the session reads its script as it
+                                 goes. The round's result is lost
 ==================  ===========  ==============================================
 
 Not finished
 ============
 
-At the end of the working session the late change was in its second hold
-round's route and the block's full sign-off run after the renewal was
-still running; both were ended with the session. Not run on r24: the late
-change's finishing step, GDS and sign-off, its window check and own checks,
+The block's full sign-off run after the renewal, started at 04:40 at three
+threads beside the late change's first hold round, was ended by the
+kernel's out-of-memory killer about 90 s later (the sign-off process at 5.6
+GB beside the route's 38 GB), after 7 of its checks had passed. Its log
+shows no verdict. It was
+started again at 05:28 at eight threads with nothing beside it but a CI
+run of a clean clone; its result is below where it ended in the session.
+
+Not run on r24: the late change's second hold round (lost, above), its
+finishing step, GDS and sign-off, its window check and own checks,
 ``make late_breakdown``, the hand-off views. The two goals' pending rows of
 the late change stay. Since commit 5f5ec27 changes the hold round script,
 the next ``make late`` in this build folder runs the late change's hold
-rounds again from the clock-pin slew step's database.
+rounds again from the clock-pin slew step's database (about 45 min, the
+second round now without a route).
