@@ -44,9 +44,9 @@ runs/signoff.csv was then renewed for the block from r24 with
 ``signoff run signoff/rgr.toml -j 4 --only placement,routing,power,goals,record --record``
 (cell area, power, standard-cell power, wire length; its goals check
 errored, since a run without the bench measures no bench figure) and
-``--only slack,record --record`` (setup and hold slack). A full sign-off
-run of the block after the renewal (``signoff run signoff/rgr.toml -j 3``,
-its own ``--out``): see "Not finished" below.
+``--only slack,record --record`` (setup and hold slack). The full sign-off
+run of the block after the renewal ended in SIGNOFF PASS (see "Not
+finished" below for its two starts).
 
 Our own checks on the block passed (``make signoff``'s own_checks): scan
 shift through 17 chains in 1,616 cycles, the four-state reset with 11
@@ -182,7 +182,10 @@ kernel's out-of-memory killer about 90 s later (the sign-off process at 5.6
 GB beside the route's 38 GB), after 7 of its checks had passed. Its log
 shows no verdict. It was
 started again at 05:28 at eight threads with nothing beside it but a CI
-run of a clean clone; its result is below where it ended in the session.
+run of a clean clone (``signoff run signoff/rgr.toml -j 8``, its own
+``--out``). It ended at 05:48 in **SIGNOFF PASS** with 29 checks passed, the
+record (25 of 25 items, against the renewed rows) and both goals among
+them; not applicable: frozen, antenna, rebuilt, levels, faults.
 
 Not run on r24: the late change's second hold round (lost, above), its
 finishing step, GDS and sign-off, its window check and own checks,

@@ -41,7 +41,9 @@ gives a net that repair_design leaves over the slew limit a buffer halfway
 to its far loads (Finishing in the specification). r24 (run record "r24:
 the hold round's slew split on r23, and the late change on it") reran r23
 from its hold round: the block's sign-off failed only the record check,
-against release 1.0's figures, and runs/signoff.csv was renewed from it.
+against release 1.0's figures, and runs/signoff.csv was renewed from it; a
+full `signoff run signoff/rgr.toml` after the renewal ended in SIGNOFF PASS
+with 29 checks passed, both goals among them.
 58,561 placed cells, 36.92 mW of standard-cell power (120.64 mW in all),
 setup +1.6 ps at SS, hold +6.5 ps at FF, worst signal slew 314.7 ps, port
 skew 40.5 ps at SS, drop 1.83% on VDD and 1.79% on VSS. The late change on
