@@ -127,6 +127,8 @@ module rgr_tb;
     int gap;
     int beat_gap;
     int wait_for;
+    bit no_first;
+    bit no_last;
   } message_t;
 
   message_t send_queue[$];
@@ -328,10 +330,10 @@ module rgr_tb;
     end else if (drive_beat >= 0 && drive_delay == 0
                  && (drive_beat > 0 || drive_message.wait_for < lowest_unanswered)) begin
       req_valid <= 1;
-      req_first <= drive_beat == 0;
+      req_first <= drive_beat == 0 && !drive_message.no_first;
       req_hdr <= drive_beat == 0 ? drive_message.hdr : ~drive_message.hdr;
       req_data <= drive_message.data[256*drive_beat +: 256];
-      req_last <= drive_beat == drive_message.beats - 1;
+      req_last <= drive_beat == drive_message.beats - 1 && !drive_message.no_last;
     end else begin
       if (drive_delay > 0)
         drive_delay--;
@@ -446,6 +448,9 @@ module rgr_tb;
   bit bist_expected = 0;
   int ready_low_run = 0;
   int bist_runs_seen = 0;
+  logic ready_before = 0;
+  longint ready_fell_at = 0;
+  longint ready_rose_at = 0;
 
   function automatic void mark_answered(input int id);
     answered[id] = 1;
@@ -853,6 +858,11 @@ module rgr_tb;
       ready_low_run++;
     else
       ready_low_run = 0;
+    if (ready_before === 1'b1 && req_ready === 1'b0)
+      ready_fell_at = cycle;
+    if (ready_before === 1'b0 && req_ready === 1'b1)
+      ready_rose_at = cycle;
+    ready_before = req_ready;
     if (req_valid && !req_ready)
       req_stall_cycles++;
     if (req_valid && !req_ready && req_first && req_hdr[27:26] == OP_PUT)
@@ -1807,6 +1817,119 @@ module rgr_tb;
     for (int i = 0; i < 100; i++)
       send(random_message(0, 64));
     wait_quiet(5000, "traffic after both resets");
+
+    bist_after_open_message();
+    bist_end_reset_sweep();
+    bist_end_status_sweep();
+  endtask
+
+  // BIST requested right after a one-beat message without req_last: a get or fence header
+  // without it, or a beat without req_first where a header is expected. The ingress is between
+  // messages then, so a put sent 300 cycles after the request waits for the end of BIST and lands.
+  task automatic bist_after_open_message();
+    logic [31:0] status;
+    message_t message;
+    int addr;
+    longint requested;
+    for (int round = 0; round < 3; round++) begin
+      addr = 1024 + 16 * round;
+      if (round == 0) begin
+        message = make_get(1, 40, addr, 8);
+      end else if (round == 1) begin
+        message = make_fence(2, 41);
+      end else begin
+        send(make_get(3, 42, addr, 8));
+        message = make_get(3, 43, addr, 2);
+        message.no_first = 1;
+      end
+      message.no_last = 1;
+      send(message);
+      wait_quiet(2000, "a one-beat message without req_last");
+      bist_expected = 1;
+      ring_write(REG_CONTROL, 32'h1);
+      requested = cycle;
+      message = make_put(4, 44 + round, addr, 8);
+      message.gap = 300;
+      send(message);
+      send(make_get(5, 47 + round, addr, 8));
+      while (!(req_valid && req_ready && req_first)) begin
+        @(posedge clk);
+        if (cycle > requested + 5000)
+          fail("the put sent during BIST was not accepted after it");
+      end
+      if (cycle < requested + 2400)
+        fail($sformatf("a put header was accepted %0d cycles after the BIST request, inside the march", cycle - requested));
+      poll_bist(400, status);
+      if (status[3:1] !== 3'b111)
+        fail($sformatf("STATUS %h after a BIST requested behind a message without req_last", status));
+      wait_quiet(5000, "a put and a get sent during BIST");
+    end
+  endtask
+
+  // A core reset swept in single cycles across the end of a BIST on an idle block. The march is
+  // still under way or the run has completed, so segment_lost is set after each of them.
+  task automatic bist_end_reset_sweep();
+    logic [31:0] status;
+    longint fell;
+    longint span;
+    ring_write(REG_STATUS, 32'h8);
+    bist_expected = 1;
+    ring_write(REG_CONTROL, 32'h1);
+    poll_bist(400, status);
+    span = ready_rose_at - ready_fell_at;
+    forget_all();
+    bist_expected = 0;
+    for (int offset = -6; offset <= 6; offset++) begin
+      ring_write(REG_STATUS, 32'h8);
+      fell = ready_fell_at;
+      bist_expected = 1;
+      ring_write(REG_CONTROL, 32'h1);
+      while (ready_fell_at == fell)
+        @(posedge clk);
+      while (cycle < ready_fell_at + span + offset - 4)
+        @(posedge clk);
+      pulse_core_reset();
+      wait_cycles(60);
+      ring_read(REG_STATUS, status);
+      if (status !== 32'h18)
+        fail($sformatf("STATUS %h after a core reset %0d cycles from the end of BIST, expected 18", status, offset));
+    end
+  endtask
+
+  // STATUS reads swept across the end of a BIST that waited for a held response, so that the end
+  // falls on each clk cycle of a ring period. A read that shows bist_done shows segment_lost too.
+  task automatic bist_end_status_sweep();
+    logic [31:0] status;
+    longint released;
+    int busy_reads = 0;
+    int done_reads = 0;
+    for (int offset = 2570; offset <= 2590; offset += 4) begin
+      for (int shift = 0; shift < 9; shift++) begin
+        ring_write(REG_STATUS, 32'h8);
+        ready_mode = READY_LOW;
+        send(make_get(shift, 60, 1536 + 8 * shift, 1));
+        wait_sent(200, "a get ahead of BIST");
+        bist_expected = 1;
+        ring_write(REG_CONTROL, 32'h1);
+        wait_cycles(20 + shift);
+        ready_mode = READY_ALWAYS;
+        released = cycle;
+        while (cycle < released + offset)
+          @(posedge clk);
+        ring_read(REG_STATUS, status);
+        if (status[1] && !status[3])
+          fail($sformatf("STATUS %h at the end of BIST shows bist_done without segment_lost", status));
+        if (status[0])
+          busy_reads++;
+        else
+          done_reads++;
+        poll_bist(400, status);
+        forget_all();
+        bist_expected = 0;
+      end
+    end
+    if (busy_reads == 0 || done_reads == 0)
+      fail("the STATUS reads did not straddle the end of BIST");
   endtask
 
   // One BIST from the request to the result. STATUS is polled back to back, and no read may
@@ -1826,8 +1949,6 @@ module rgr_tb;
         fail($sformatf("%s: BIST still busy, STATUS %h", what, status));
     end while (status[0]);
 
-    // segment_lost may follow bist_done by a cycle
-    ring_read(REG_STATUS, status);
     if (status[3:0] !== {1'b1, expected_mask == 0, 2'b10})
       fail($sformatf("%s: STATUS %h after BIST, BIST_FAIL should be %h", what, status, expected_mask));
     ring_read(REG_BIST_FAIL, fail_mask);
@@ -2154,7 +2275,7 @@ module rgr_tb;
       "virus": watchdog_limit = 40000;
       "random": watchdog_limit = 200000;
       "reset": watchdog_limit = 120000;
-      "bist": watchdog_limit = 120000;
+      "bist": watchdog_limit = 400000;
       "bist_fault": watchdog_limit = 500000;
       default: watchdog_limit = 80000;
     endcase
