@@ -363,7 +363,11 @@ Memory BIST
 
 A ring write of 1 to ``CONTROL`` bit 0 requests BIST. The ingress stops
 accepting at the next message boundary, which is at once when it is between
-messages and otherwise after the beat that ends the current message. Stopping
+messages and otherwise after the beat that ends the current message. The port
+finds the boundaries by the same parse as the decode: a get or fence header,
+and a beat without ``req_first`` where a header is expected, end their message
+whatever ``req_last`` says; a put ends after the beats that its length gives,
+and a reserved-opcode message at its beat with ``req_last``. Stopping
 inside a put would leave the put unfinished and the put buffer not empty, and
 the block would hang. BIST starts when all units report idle:
 
@@ -412,7 +416,7 @@ survive the reset that a master may well apply to a block that seems stuck
 in BIST. The rules are:
 
 * Every completed run sets ``segment_lost``, because the march has
-  overwritten every word.
+  overwritten every word. It is set at the edge that sets ``bist_done``.
 * A core reset that arrives while the march is under way sets it. The march
   is under way while ``bist_running`` is high, from the cycle in which BIST
   leaves its wait for idle, before its first write, until the cycle in which
@@ -587,6 +591,13 @@ scoreboard valid bit could hold the first get after a reset.
 The wrappers force the macro enables off while ``scan_en`` is high. Shift data
 passing through the macro input registers would otherwise write the banks and
 draw access current.
+
+``scan_en`` switches at each boundary between shift and capture, at the shift
+clock. The functional constraints hold it low. The shift constraints leave it
+free, so that its paths to the scan multiplexers, the clock gates' test pins
+and the macro enable gating are timed at the shift clock: 6 ns from the port
+after its 4 ns input delay. The flow's own constraints bound it by the same
+6 ns in the functional mode, where the tree and repair are built.
 
 Floorplan
 =========

@@ -151,7 +151,7 @@ module rgr #(
     wire        bist_done;
     wire        bist_pass;
     wire [13:0] bist_fail_mask;
-    wire        bist_finished;
+    wire        bist_ending;
 
     // Reset synchronizers
     rgr_reset_sync u_core_reset_sync (
@@ -404,7 +404,7 @@ module rgr #(
         .bist_done      (bist_done),
         .bist_pass      (bist_pass),
         .bist_fail_mask (bist_fail_mask),
-        .bist_finished  (bist_finished)
+        .bist_ending    (bist_ending)
     );
 
     // Register ring
@@ -440,7 +440,7 @@ module rgr #(
         .bist_done      (bist_done),
         .bist_pass      (bist_pass),
         .bist_fail_mask (bist_fail_mask),
-        .bist_finished  (bist_finished)
+        .bist_ending    (bist_ending)
     );
 
     // The scan chains are stitched in the flow, which drives scan_out

@@ -73,8 +73,10 @@ module rgr_ingress #(
     reg  [1:0]   put_beats_left;
     reg          discard_active;
 
-    // Message state at the port
-    reg          message_open;
+    // Message state at the port: data beats still owed by a put, and a
+    // reserved-opcode message open up to its beat with req_last
+    reg  [1:0]   port_put_left;
+    reg          port_discard;
 
     wire [15:0]  credit_available;
     wire [15:0]  sticky_error;
@@ -120,7 +122,21 @@ module rgr_ingress #(
     wire         main_load = skid_valid ? pop : accept & (~main_valid | pop);
     wire         skid_load = ~skid_valid & accept & main_valid & ~pop;
     wire         skid_valid_next = skid_valid ? ~pop : skid_load;
-    wire         message_open_next = accept ? ~req_last : message_open;
+    // The port parses messages as the decode does, so that BIST stops the link
+    // between two messages: a get or fence header, and a beat without req_first
+    // where a header is expected, end their message whatever req_last says; a
+    // put ends after the data beats that its length gives, and a reserved-opcode
+    // message at its beat with req_last.
+    wire         port_header = accept & (port_put_left == 2'd0) & ~port_discard;
+    wire         port_put_header = port_header & req_first & (req_hdr[27:26] == OP_PUT);
+    wire         port_reserved_header = port_header & req_first & (req_hdr[27:26] == 2'd3);
+    wire [1:0]   port_put_left_next = port_put_header ? req_hdr[2:1] :
+                                      (accept & (port_put_left != 2'd0)) ? port_put_left - 2'd1 :
+                                      port_put_left;
+    wire         port_discard_next = port_reserved_header ? ~req_last :
+                                     (accept & port_discard) ? ~req_last :
+                                     port_discard;
+    wire         message_open_next = (port_put_left_next != 2'd0) | port_discard_next;
     wire         bist_stop = (bist_request | bist_running) & ~message_open_next;
 
     wire         main_clock;
@@ -154,12 +170,14 @@ module rgr_ingress #(
             req_ready <= 1'b0;
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
-            message_open <= 1'b0;
+            port_put_left <= 2'd0;
+            port_discard <= 1'b0;
         end else begin
             req_ready <= ~skid_valid_next & ~bist_stop;
             main_valid <= skid_valid | accept | (main_valid & ~pop);
             skid_valid <= skid_valid_next;
-            message_open <= message_open_next;
+            port_put_left <= port_put_left_next;
+            port_discard <= port_discard_next;
         end
     end
 

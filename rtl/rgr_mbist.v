@@ -23,7 +23,7 @@ module rgr_mbist (
     output reg        bist_done,
     output reg        bist_pass,
     output reg [13:0] bist_fail_mask,
-    output reg        bist_finished
+    output            bist_ending
 );
 
     localparam STATE_IDLE = 2'd0;
@@ -177,22 +177,23 @@ module rgr_mbist (
     assign bist_busy = bist_request;
 
     // Result
+    // bist_ending is high in the last cycle of a run, so that segment_lost is
+    // set at the same edge as bist_done.
+    assign bist_ending = (state == STATE_SETTLE) && (wait_count == 4'd15);
+
     always @(posedge clk) begin
         if (rst) begin
             bist_done <= 1'b0;
             bist_pass <= 1'b0;
             bist_fail_mask <= 14'd0;
-            bist_finished <= 1'b0;
         end else begin
-            bist_finished <= 1'b0;
             if (state == STATE_IDLE && bist_start) begin
                 bist_done <= 1'b0;
                 bist_pass <= 1'b0;
-            end else if (state == STATE_SETTLE && wait_count == 4'd15) begin
+            end else if (bist_ending) begin
                 bist_done <= 1'b1;
                 bist_pass <= (fail_sample == 14'd0);
                 bist_fail_mask <= fail_sample;
-                bist_finished <= 1'b1;
             end
         end
     end

@@ -23,7 +23,7 @@ module rgr_regs (
     input             bist_done,
     input             bist_pass,
     input      [13:0] bist_fail_mask,
-    input             bist_finished
+    input             bist_ending
 );
 
     localparam ADDR_ID = 8'h00;
@@ -100,15 +100,17 @@ module rgr_regs (
     end
 
     // Segment lost
-    // A core reset alone keeps the bit, and sets it when the march was running,
-    // which bist_running still shows in the first reset cycle. The power-on
-    // clear needs both resets, so that a ring reset alone leaves the bit too.
+    // A completed run sets the bit at the edge that sets bist_done. A core
+    // reset alone keeps the bit, and sets it when the march was running, which
+    // bist_running still shows in the first reset cycle, up to and including
+    // the last cycle of a run. The power-on clear needs both resets, so that a
+    // ring reset alone leaves the bit too.
     always @(posedge clk) begin
         if (rst & bridge_rst) begin
             segment_lost <= 1'b0;
         end else if (rst) begin
             segment_lost <= segment_lost | bist_running;
-        end else if (bist_finished) begin
+        end else if (bist_ending) begin
             segment_lost <= 1'b1;
         end else if (status_write & reg_wdata[3]) begin
             segment_lost <= 1'b0;

@@ -32,7 +32,7 @@ module rgr_ring (
     input         bist_done,
     input         bist_pass,
     input  [13:0] bist_fail_mask,
-    input         bist_finished
+    input         bist_ending
 );
 
     wire        access_start;
@@ -129,7 +129,7 @@ module rgr_ring (
         .bist_done      (bist_done),
         .bist_pass      (bist_pass),
         .bist_fail_mask (bist_fail_mask),
-        .bist_finished  (bist_finished)
+        .bist_ending    (bist_ending)
     );
 
 endmodule
