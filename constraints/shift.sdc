@@ -6,9 +6,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan shifting
-# Shift mode holds the chains open, which also forces every clock gate on and every macro off.
-set_case_analysis 1 [get_ports scan_en]
+# scan enable
+# scan_en is high while the chains shift, which forces every clock gate on and every macro off, and
+# it switches at each boundary between shift and capture. It is left free here, so that its paths
+# to the scan multiplexers, the clock gates' test pins and the macro enable gating are timed at the
+# shift clock, with the input delay of the other core inputs below (6 ns of the 10 ns period).
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

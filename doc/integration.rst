@@ -211,18 +211,16 @@ Chains      Clock         Ports                       Length (r19)
 
 ``scan_en`` must be held low in functional mode. In shift mode it is high and
 both clocks run at 100 MHz. While it is high the clock gates are open and the
-chip, read and write enables of the SRAMs are held off. The kit's scan flop has
+chip, read and write enables of the SRAMs are held off. It switches at each
+boundary between shift and capture, and the shift mode's constraints leave it
+free, so that its paths to about 13,000 loads are timed at the shift clock:
+6 ns from the port after its 4 ns input delay. The kit's scan flop has
 only an inverted output, so a chain may invert. ``scan_chains.txt`` of the
 hand-off gives each chain's flops in order with their parity.
 
 Each chain ends on a register with a reset, so ``scan_out`` is known after a
 reset. The four-state reset simulation of our own checks shows that on r19's
 final netlist.
-
-Timing at the top in OpenSTA needs care in shift mode. OpenSTA passes no
-clock edge through an ICG whose test enable is held at 1, so with the shift
-constraints the registers behind clock gates go untimed there. Sign-off times
-them by other means.
 
 Hand-off views
 ==============
@@ -265,14 +263,10 @@ Each timing model is written in an OpenROAD session of its own with only that
 corner's Liberty loaded, because with several corners loaded the fast model
 takes the slow clock-to-output. The models carry the block's own on-chip
 variation (5%, and 10% on the SRAMs) and clock trees. Their constraints differ
-from the hand-off SDC in two ways:
-
-- They have no ``set_driving_cell``. The model adds the input driver's delay
-  to each arc, the clock pin's too, which would make hold at the top look
-  better than flat timing shows.
-- In shift mode ``scan_en`` is left free rather than held at 1, for the
-  OpenSTA limitation given under Scan. The shift models therefore also hold
-  the functional paths at the shift clocks, which only adds arcs.
+from the hand-off SDC in one way: they have no ``set_driving_cell``. The model
+adds the input driver's delay to each arc, the clock pin's too, which would
+make hold at the top look better than flat timing shows. With ``scan_en``
+free, the shift models also hold the functional paths at the shift clocks.
 
 ``write_timing_model`` lists ``VDD`` and ``VSS`` as signal inputs. The script
 turns them into ``pg_pin`` entries on voltage maps at the corner's supply, and

@@ -134,7 +134,7 @@ foreach channel $::channels {
 }
 
 # registers on port paths
-# scan_en is held in both modes and the clocks are the tree's own sources, so neither counts.
+# The functional mode holds scan_en low, and the clocks are the tree's own sources, so neither counts.
 set inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {clk ring_clk scan_en}} {

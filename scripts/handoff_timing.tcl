@@ -102,13 +102,6 @@ if {$view eq "sdc"} {
     }
     lappend handoff $line
     if {[regexp {^\s*set_driving_cell} $line]} continue
-    if {[regexp {^\s*set_case_analysis 1 \[get_ports scan_en\]} $line]} {
-      lappend model \
-        "# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, and the" \
-        "# registers behind every clock gate would go untimed. scan_en is left free here, so that" \
-        "# the model also holds the functional paths at the shift clocks."
-      continue
-    }
     lappend model $line
   }
   set tail [list \
@@ -126,7 +119,7 @@ if {$view eq "sdc"} {
 
   # The timing model takes every input's driving cell into each of its arcs, clock pins
   # included, which makes hold at the top look better than flat timing shows. Its constraints
-  # therefore leave out set_driving_cell, and in shift mode also the case on scan_en.
+  # therefore leave out set_driving_cell.
   set output [open [file join $out work ${mode}_model.sdc] w]
   puts $output [join [concat $header $model] \n]
   close $output
