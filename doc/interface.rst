@@ -54,6 +54,10 @@ runs from a link input to a link output without a register. ``scan_en`` is
 held low in ``func``. In the RTL the scan inputs are unconnected and
 ``scan_out`` is tied low, and the chains exist only in the netlist.
 
+Any ``ring_clk`` period not shorter than the ``clk`` period works. The bound
+of 16 ``ring_clk`` cycles on a register access (Register ring) holds at the
+rated periods.
+
 Request link
 ============
 
@@ -139,9 +143,13 @@ Beats of different messages do not interleave, but ``rsp_valid`` may be low
 between beats of one message. For an uncontended get (an idle block, no
 overlapping put, ``rsp_ready`` high) ``rsp_valid`` rises 11 cycles after the
 edge of the header handshake, and the first beat can transfer at the twelfth
-edge. The specification's limit is 12 cycles, which leaves no margin. A stream
-of 64-byte gets with no overlapping puts and ``rsp_ready`` high keeps
-``rsp_valid`` high in each cycle, which is 28.8 GB/s.
+edge. The specification's limit is 12 cycles, which leaves no margin. A fence
+with no put to wait for, and a get in error, take the same 11 cycles.
+
+A stream of 64-byte gets with ``rsp_ready`` high keeps ``rsp_valid`` high in
+each cycle from its second beat on (28.8 GB/s), also with one-beat puts that
+do not overlap the gets in the request link's free cycles. One idle cycle
+follows the first beat.
 
 Errors
 ======
@@ -192,7 +200,8 @@ Forwarded packets have priority, and the node's response waits while they
 use the output. Only one access to the node can be outstanding. A second
 request for the node that arrives before the response has been sent is
 dropped without a response, and the master must wait for the response before
-its next access to the node. The delay from the request to the response is not
+its next access to the node. A request that arrives in the cycle in which the
+node's response is on the output is served. The delay from the request to the response is not
 fixed, because the access crosses to ``clk`` and back through synchronizers,
 but without forwarded traffic it is under 16 ``ring_clk`` cycles.
 
@@ -225,6 +234,8 @@ Addr  Name             Access      Reset    Fields
 0x08  ``SCRATCH``      RW          0        32 bits with no effect
 ====  ===============  ==========  =======  ===================================================
 
+Bits that are not listed read as 0, and writes to them have no effect.
+
 * ``CONTROL`` reads as zero. Writing 1 to bit 0 requests BIST, and bit 0 is
   ignored while ``bist_busy`` is set. Writing 1 to bit 1 clears the four
   counters, also while BIST is busy.
@@ -232,12 +243,14 @@ Addr  Name             Access      Reset    Fields
   when BIST ends and cleared by the next request. ``bist_pass`` is valid with
   ``bist_done`` and is set when the fail mask is zero. ``segment_lost`` is
   set when BIST ends or when a core reset aborts the march, and cleared by
-  writing 1. ``core_idle`` is set while all units are empty, so an idle block
+  writing 1. A write of 1 in the ``clk`` cycle in which BIST ends leaves the
+  bit set. ``core_idle`` is set while all units are empty, so an idle block
   reads ``STATUS`` as ``0x10`` after power-on, or as ``0x18`` after a core
   reset that aborted the march.
 * ``BIST_FAIL`` bits [7:0] are banks 0 to 7, [11:8] the put-buffer macros 0
   to 3 and [13:12] the get-queue macros 0 and 1.
-* The counters count when a request is decoded and wrap at 32 bits.
+* The counters count when a request is decoded and wrap at 32 bits. A
+  header that waits in the ingress counts when its wait ends.
 * A write to a read-only register has no effect and is answered without
   error.
 
@@ -280,7 +293,9 @@ must treat the segment as unknown.
 Resets
 ======
 
-Both clocks must run during either reset. Each reset input is synchronized
+Both clocks must run during either reset. Outside reset either clock may
+stop. The other domain runs on, and a register access waits until ``clk``
+runs. Each reset input is synchronized
 inside, and its effect starts two or three cycles of the clock concerned after
 the input falls and ends two or three cycles after it rises.
 
@@ -358,7 +373,9 @@ matter to the gets that read it.
        abandoned, and a response message may be cut. Leftover beats of a
        message cut by the reset are discarded until a beat with
        ``req_first``. A granule of a put in flight holds its old or its new
-       data, and the rest of the segment is kept. Sticky flags, counters and
+       data, and the rest of the segment is kept. A put is in flight until a
+       later fence of its source has been answered or a get has returned its
+       data. Sticky flags, counters and
        BIST are cleared. ``segment_lost`` keeps its value.
    * - Core reset while BIST waits for idle
      - BIST stops before it touches a macro. ``STATUS`` and ``BIST_FAIL``

@@ -473,11 +473,15 @@ Throughput
 ==========
 
 The response link moves one 32-byte beat a cycle, which at 900 MHz is 32 x
-0.9 = 28.8 GB/s. A 64-byte get is two beats, and the read engine has to start
-a new get every other cycle. The two head registers let H1 refill H0 while
-the previous get is still issuing, which keeps the link full even from a
-single source. The request link carries one beat per get and is half idle in
-this stream. The bench run ``test=stream`` measured 28.8 GB/s for 64-byte
+0.9 = 28.8 GB/s. What a stream of gets shows at the ports, puts beside it
+included, is given in the interface description (Response link). A 64-byte
+get is two beats, and the read engine has to start a new get every other
+cycle. The two head registers let H1 refill H0 while the previous get is
+still issuing, which keeps the link full even from a single source. The
+second beat of a stream cannot take the response assembler's bypass while
+the output register holds the first, which leaves the one idle cycle after
+the first beat. The request link carries one beat per get and is half idle
+in this stream. The bench run ``test=stream`` measured 28.8 GB/s for 64-byte
 gets from one source and from all 16 sources.
 
 The response credits must cover the loop from a pick to the credit's return.
@@ -489,9 +493,10 @@ of one beat a cycle needs 10 credits. A pick takes credit for all of its
 beats at once, and a stream of 128-byte gets needs up to 10 + 4 - 1 = 13.
 The 16 credits cover both.
 
-Puts do not enter the stream figure, and the stream holds at any scoreboard
-depth. A short put holds its entry for roughly eight cycles from decode to
-retirement (an estimate), and 24 entries are enough for one put per cycle.
+The stream holds at both scoreboard depths, with the puts that the interface
+description allows beside it. A short put holds its entry for roughly eight
+cycles from decode to retirement (an estimate), and 24 entries are enough for
+one put per cycle.
 
 Clocks and resets
 =================

@@ -114,7 +114,7 @@ at commit b6a8d6e (the DR-17 fix).
 | Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r19, 411ba61; r20, ce83b2b |
 | Static IR drop at virus power | at most 2.4% a rail | VDD 1.82% (12.7 mV at the third put-buffer file, (60.7, 16.1) um), VSS 1.84% (12.9 mV at the first, (36.3, 16.1) um), at 119.8 mW over the whole virus run; maps in the r19 record. In the full-load window the block before the change reads VDD 1.85% (13.0 mV) and VSS 1.87% (13.1 mV) at 124.69 mW | r19, 411ba61; r20, ce83b2b; window: r21, b6236ec |
 | Late change: drop in its window | at least 10% lower on each rail | met: VDD 5.68 to 4.27 mV (24.7% lower), VSS 4.91 to 3.53 mV (28.2% lower), our own check on sign-off's voltage files | r19, 411ba61; r20, ce83b2b |
-| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle) | bench test=stream, b6a8d6e; r20, ce83b2b |
+| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle from the second beat on, one idle cycle after the first) | bench test=stream, b6a8d6e; r20, ce83b2b |
 | First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, b6a8d6e; r20, ce83b2b |
 | Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r19, 411ba61; r20, ce83b2b |
 | Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r19, 411ba61; r20, ce83b2b |
