@@ -87,7 +87,10 @@ Run   Change                                          Bench      Coverage   Muta
 b01   first bench, ``SB_DEPTH`` 32                    12 of 12   pass       26 of 30         18 of 20
 b02   better tests for the survivors, depth 24        12 of 12   pass       29 of 30         19 of 20
 b03   DR-17: core reset in mid-march sets the bit     12 of 12   pass       29 of 30         19 of 20
+b04   ``bist`` run: stop after open messages, before  11 of 12   n/r        n/r              n/r
+b05   BIST stop by the decode's parse, segment_lost   12 of 12   pass       29 of 30         19 of 20
 ====  ==============================================  =========  =========  ===============  ===============
 
 The record "b01 and b02: mutants and the better tests" lists the survivors
-and why each is left.
+and why each is left. The record "b04 and b05: BIST stop at message boundaries,
+segment_lost" gives the failing run before the mend and the run after it.
