@@ -17,7 +17,8 @@ estimates). DR-12 is covered by the floorplan check run in CI, which passed
 on r04, and on r17's final database. DR-17 comes from a reading of the RTL,
 not from the review of the plan, and it is fixed in the RTL. DR-18 to DR-22
 come from the review of the plan for release 1.1 and have a table of their
-own below.
+own below, and DR-23 to DR-25, found after release 1.0 at the ports and in
+the constraint files, have the last table.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +248,48 @@ record or check that shows each one handled.
        limits, the virus load has goals of its own, and the RTL stays frozen.
      - sign-off's power and IR checks in the window on r21, and release 1.0's
        figures restated from r21 in the README
+
+After release 1.0
+-----------------
+
+DR-23 and DR-24 are defects of release 1.0's RTL, and DR-25 of its
+constraints. Each is fixed where it arises; the last column names the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-23
+     - serious
+     - BIST is requested after a get or fence header, or a stray beat,
+       without ``req_last``. The ingress took ``req_last`` as the end of
+       every message, so it never stopped: a put sent during the march was
+       accepted and overwritten by the march, and gets and fences were
+       answered during it.
+     - The port counts messages by the decode's parse: a get or fence header
+       and a stray beat end at once, a put after the beats of its length, a
+       reserved-opcode message at ``req_last``.
+     - ``test=bist`` (run records b04 and b05)
+   * - DR-24
+     - minor
+     - ``segment_lost`` was set one edge after ``bist_done``. A ``STATUS``
+       read in that cycle showed the run done with the segment kept, and a
+       core reset in that cycle dropped the set for good.
+     - ``segment_lost`` is set at the edge that sets ``bist_done``; a core
+       reset at that edge still sees ``bist_running``.
+     - ``test=bist``: a core reset swept across the end of BIST, and
+       ``STATUS`` reads swept across it
+   * - DR-25
+     - serious
+     - Both sign-off modes held ``scan_en`` by case analysis, so no path from
+       the port, which drives about 13,000 loads and switches at each
+       boundary between shift and capture, was timed in any mode, and the
+       hand-off constraints carried no bound for it.
+     - The shift mode leaves ``scan_en`` free, with the 4 ns input delay of
+       the other core inputs: 6 ns to its loads at the shift clock.
+     - sign-off's timing checks in the shift mode (run record r25)

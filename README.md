@@ -19,8 +19,37 @@ review. The run table in runs/ lists every run.
 
 ## Status
 
-**Release 1.1 is in progress and not signed off.** Its limits count power
-and IR drop in the virus test's full-load window (1,059.5 to 3,948.1 ns, the
+**Main is not signed off.** Its RTL mends two defects of release 1.0's
+RTL, and its shift constraints time ``scan_en``, which neither sign-off mode
+of release 1.0 timed (design review, DR-23 to DR-25):
+
+- The ingress stopped for BIST only at a beat with `req_last`, so after a
+  get or fence header or a stray beat without it, requests were accepted
+  and answered during the march, and a put sent then was lost. The port now
+  finds message boundaries by the decode's parse (commit 54c1bd3).
+- `segment_lost` was set one edge after `bist_done`, so a `STATUS` read or a
+  core reset in that cycle saw the segment as kept. It is now set at the
+  same edge (commit 54c1bd3).
+- The shift mode leaves `scan_en` free, so that sign-off times its paths at
+  the shift clock (6 ns from the port) and the hand-off shift SDC carries
+  the bound (commit 1eefd11).
+
+The testbench's `bist` run tests both RTL defects; it failed on the RTL
+before the mend and passes after it, with every other run, coverage and the
+mutants unchanged (run records "b04 and b05: BIST stop at message
+boundaries, segment_lost"). The new layout of the mended RTL, r25 (run
+record "r25: new layout after the BIST and scan_en fixes"), ran from
+synthesis through detailed route (0 markers) into the repair stage in the
+working session and has not reached its GDS or sign-off, so the block, the
+late change on it and the timing of `scan_en` on a routed database are not
+signed off. Every figure below, and the hand-off views, come from layouts of
+the RTL before the mend: release 1.0 (r19, r20) and the recovery work on the
+flow (r21 to r24). The late change's scripts (eco/) are part of `make` and
+run on the new layout; no ECO or metal patch of an earlier layout is left
+outside the build.
+
+On the RTL before the mend, the recovery work for a release 1.1 ran as
+follows. Its limits, which stand in signoff/, count power and IR drop in the virus test's full-load window (1,059.5 to 3,948.1 ns, the
 fill and drain left out), add goals on the virus load, and bound the block
 at 63,000 placed cells and 38.9 mW of standard-cell power. The flow on main
 carries the recovery changes of the specification (Power and area recovery):
@@ -96,8 +125,9 @@ net's driver, and the skew is 33.2 ps.
 
 The block before the change is signed off: one `make signoff` from a clean
 clone of commit 53386d2 with an empty build folder (run r17) ended in
-SIGNOFF PASS and reproduced r16. r20 reproduced it again. The RTL is frozen
-at commit b6a8d6e (the DR-17 fix).
+SIGNOFF PASS and reproduced r16. r20 reproduced it again. Release 1.0's RTL
+is that of commit b6a8d6e (the DR-17 fix), with the two defects above, and
+its shift constraints hold `scan_en` at 1.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -129,7 +159,22 @@ r19 is the late change on r16's final database, whose DEF is r17's (run record
 closing run of the block before the change (run record "r17: closing run, make
 signoff from a clean clone").
 
-Open items and known weaknesses of release 1.0, and of the work on 1.1.
+Open items and known weaknesses of main, of release 1.0, and of the work on 1.1.
+
+- The new layout r25 of the mended RTL has not reached its GDS or sign-off,
+  nor has the late change on it, so `scan_en` has not yet been timed on a
+  routed database; the early sign-off run on r25's placement passed with
+  it free. The hand-off views and every layout figure in this README come
+  from the RTL before the mend. runs/signoff.csv holds r24's block figures,
+  so the record check will compare r25 against them.
+- r25's global-route hold repair took 82 min and inserted 9 buffers (574 in
+  r24's flow), and left 19 endpoints at up to -56.0 ps; the repair stage
+  started from hold at -60.7 ps on sign-off's extraction.
+- r25's repair-stage route stopped on DRT-1231 twice (about 35 min each) on
+  pins the repair had not touched:
+  `u_bank_array.trunk_lane0[101]$_DFF_P_/D` and
+  `u_ring.u_bridge.response_data[29]$_SDFF_PP0_/SI`. Neither is in
+  flow/eco_known_pins.txt yet.
 
 - Release 1.1's two goals pass for the block on r23 (58,560 placed cells,
   36.92 mW) and stand in signoff/pending for the late change, which has not
