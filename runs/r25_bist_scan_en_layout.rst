@@ -37,11 +37,20 @@ global route        21:36   108 min, 82 of them in the repair script; no
                             ps on 19 endpoints, 14 pins over the slew limit
 detailed route      22:46   70 min at 14 threads (36.8 GB peak), 0 markers,
                             704,504 um, 750,831 vias
-repair stage        see     sign-off's extraction before: setup -8.9 ps, hold
-                    below   -60.7 ps on 69 endpoints, 22 slew misses; port
+repair stage        00:38   sign-off's extraction before: setup -8.9 ps, hold
+                            -60.7 ps on 69 endpoints, 22 slew misses; port
                             registers -39.0 to +28.0 ps of the mean (892
                             registers); 293 new or resized cells (207 hold
-                            buffers), 583 nets to route again
+                            buffers), 583 nets routed again in three attempts
+                            (see below), 0 markers; own extraction after:
+                            setup +13.9 ps, hold +6.6 ps, 6 slew misses
+hold round          see     repair_design and the slew split: net17421 (434.8
+                    below   ps on 4 pins, behind a wire buffer, as net17942
+                            in r23) and four nets from 315.6 to 322.2 ps each
+                            got a BUFx8 halfway to their far loads, 136.9 ps
+                            or less after it on the placement estimate; then
+                            setup +13.9 ps, hold +6.6 ps, 0 slew misses; 5
+                            new or resized cells, 15 nets to route again
 ==================  ======  =================================================
 
 The repair stage's route stopped on DRT-1231 twice, each time after about
@@ -51,7 +60,8 @@ it again each time with the pin's net ripped up first::
     [ERROR DRT-1231] Pin u_bank_array.trunk_lane0\[101\]$_DFF_P_/D does not have access point
     [ERROR DRT-1231] Pin u_ring.u_bridge.response_data\[29\]$_SDFF_PP0_/SI does not have access point
 
-The third attempt, the last that the flow allows, started at 00:22.
+The third attempt, the last that the flow allows, started at 00:22 with
+both nets ripped up first and routed with 0 markers.
 
 The early sign-off run on the placed database
 (``signoff run signoff/rgr.toml --early build/rgr/3_place.odb -j 4``, with
