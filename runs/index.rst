@@ -36,7 +36,7 @@ r21   release 1.0 flow rebuilt, breakdown     sign-off    +12.1     0         +5
 r22   recovery screens s1 to s6, s6 shown     GRT         +3.1      n/r       +5.8    n/r       n/r     n/r         58,440     n/r
 r23   recovery flow's block: slew fails       sign-off    +1.6      0         +6.5    n/r       0       9,317       58,560     64,511
 r24   slew split on r23's hold round: PASS    sign-off    +1.6      0         +6.5    n/r       0       9,318       58,561     64,512
-r25   new layout of the mended RTL (cut)      route       -8.9      -28.0     -60.7   0         0       n/r         n/r        n/r
+r25   new layout of the mended RTL: fails     sign-off    +12.5     0         +6.7    0         0       9,800       63,133     n/r
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -67,8 +67,10 @@ release 1.0's figures before runs/signoff.csv was renewed from it, and
 passed after the renewal (SIGNOFF PASS); its late change did not finish.
 r25 is the new layout of the mended RTL (BIST stop, ``segment_lost``,
 ``scan_en`` free in the shift mode) from synthesis; its row gives the
-detailed route on sign-off's extraction before the repair stage, where the
-working session ended it.
+block's sign-off (functional setup at SS), which failed on the shift mode's
+``scan_en`` paths to ``ring_clk`` flops (a constraint cause), the shift-mode
+reset crossings, the cell goal and the record; its late change stopped in
+its edit.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the

@@ -39,10 +39,19 @@ before the mend and passes after it, with every other run, coverage and the
 mutants unchanged (run records "b04 and b05: BIST stop at message
 boundaries, segment_lost"). The new layout of the mended RTL, r25 (run
 record "r25: new layout after the BIST and scan_en fixes"), ran from
-synthesis through detailed route (0 markers) into the repair stage in the
-working session and has not reached its GDS or sign-off, so the block, the
-late change on it and the timing of `scan_en` on a routed database are not
-signed off. Every figure below, and the hand-off views, come from layouts of
+synthesis to the block's GDS and sign-off, which ended in SIGNOFF FAIL with
+25 checks passed. It fails, and signoff/pending lists:
+the shift mode's setup at -4.49 ns at SS on 149 paths from `scan_en` to
+flops on `ring_clk`, whose required time is the shift constraints' 1.111 ns
+bound on `clk` to `ring_clk` crossings (the input delay of `scan_en` counts
+from `clk`; the path itself is 0.92 ns), so `scan_en` is not yet met at
+sign-off; the three reset crossings, which the shift mode now searches and
+the configuration lists for the functional mode only; the cell goal
+(63,133 placed cells against 63,000); and the record against r24's
+figures. The functional mode passes (setup +12.5 ps at SS, hold +6.7 ps at
+FF), as do electrical, clocks, power (121.87 mW, 38.08 mW in the standard
+cells), IR (1.84%), DRC, LVS and our own checks. The late change on it
+stopped in its edit with a Tcl error in the port step (same record). Every figure below, and the hand-off views, come from layouts of
 the RTL before the mend: release 1.0 (r19, r20) and the recovery work on the
 flow (r21 to r24). The late change's scripts (eco/) are part of `make` and
 run on the new layout; no ECO or metal patch of an earlier layout is left
@@ -161,12 +170,13 @@ signoff from a clean clone").
 
 Open items and known weaknesses of main, of release 1.0, and of the work on 1.1.
 
-- The new layout r25 of the mended RTL has not reached its GDS or sign-off,
-  nor has the late change on it, so `scan_en` has not yet been timed on a
-  routed database; the early sign-off run on r25's placement passed with
-  it free. The hand-off views and every layout figure in this README come
-  from the RTL before the mend. runs/signoff.csv holds r24's block figures,
-  so the record check will compare r25 against them.
+- r25's block sign-off fails on four checks listed in signoff/pending (see
+  Status): the shift mode's `scan_en` paths to `ring_clk` flops against
+  the crossing bound, the shift-mode reset crossings, the cell goal and the
+  record. The late change's edit on r25 stopped with
+  `invalid command name "NULL"` in the port step's branch for early port
+  registers, which no earlier late change had run. The hand-off views and
+  the table below come from the RTL before the mend.
 - r25's global-route hold repair took 82 min and inserted 9 buffers (574 in
   r24's flow), and left 19 endpoints at up to -56.0 ps; the repair stage
   started from hold at -60.7 ps on sign-off's extraction.
