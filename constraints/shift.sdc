@@ -10,7 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan_en is high while the chains shift, which forces every clock gate on and every macro off, and
 # it switches at each boundary between shift and capture. It is left free here, so that its paths
 # to the scan multiplexers, the clock gates' test pins and the macro enable gating are timed at the
-# shift clock, with the input delay of the other core inputs below (6 ns of the 10 ns period).
+# shift clock. It reaches the registers of both clocks, so it takes the input delay of the other
+# core inputs against clk and that of the ring inputs against ring_clk (6 ns of the 10 ns period
+# against each).
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -56,6 +58,8 @@ set_input_delay {*}$ring -max 4000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # resets
 # rst_n and ring_rst_n are asynchronous and feed only the reset synchronizers. The zero input
@@ -70,8 +74,13 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk crossings
 # The two shift clocks come from separate pins with no fixed phase. The chains never cross
-# between them, and the bridge's own crossings keep the functional bound.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+# between them, and the bridge's own crossings keep the functional bound. The bounds start at the
+# registers. scan_en, the one input that reaches the registers of both clocks, has an input delay
+# against each clock, and only its delay against the capturing clock is a true budget: its paths
+# against the other clock's delay are no crossings of the design. They keep the plain setup check,
+# which they meet by over 4 ns at SS on the r25 layout, and the two hold lines below take them
+# out of the hold check.
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -156,7 +156,8 @@ Ports                                  Mode    Clock         Each way
 ``ring_in_*`` and ``ring_out_*``       func    ``ring_clk``  4 ns
 ``scan_in[15:0]``, ``scan_out[15:0]``  func    ``clk``       500 / 560 ps
 ``scan_in[16]``, ``scan_out[16]``      func    ``ring_clk``  500 / 560 ps
-every port                             shift   its clock     4 ns
+``scan_en``                            shift   both clocks   4 ns
+every other port                       shift   its clock     4 ns
 =====================================  ======  ============  =============
 
 All outputs except ``scan_out`` come straight from registers, and no path
@@ -214,7 +215,11 @@ both clocks run at 100 MHz. While it is high the clock gates are open and the
 chip, read and write enables of the SRAMs are held off. It switches at each
 boundary between shift and capture, and the shift mode's constraints leave it
 free, so that its paths to about 13,000 loads are timed at the shift clock:
-6 ns from the port after its 4 ns input delay. The kit's scan flop has
+6 ns from the port after its 4 ns input delay. Since it reaches the
+registers of both clocks, it has that input delay against ``clk`` and
+against ``ring_clk``, and each register is held to the delay against its own
+clock. Its paths against the other clock's delay are no crossings; they keep
+the plain setup check and have no hold check. The kit's scan flop has
 only an inverted output, so a chain may invert. ``scan_chains.txt`` of the
 hand-off gives each chain's flops in order with their parity.
 

@@ -113,3 +113,19 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.u_sync.first_stage", "u_bridge_reset_sync.u_sync.first_stage"]
 reason = "ring reset, synchronized to ring_clk for the ring node and to clk for the bridge's core half"
+
+# The shift mode leaves scan_en free, so the reset synchronizers' first stages take the raw resets
+# through their scan multiplexers there too.
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.first_stage"]
+reason = "core reset in the shift mode, synchronized to clk before it resets any flop"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.first_stage", "u_bridge_reset_sync.u_sync.first_stage"]
+reason = "ring reset in the shift mode, synchronized to ring_clk for the ring node and to clk for the bridge's core half"
