@@ -336,6 +336,15 @@ proc late_port_rehang {} {
 # The port step can remove a buffer and its output net, so the lists are kept by name meanwhile.
 set changed_names [lsort -unique [lmap net $changed_nets {$net getName}]]
 set touched_names [lsort -unique [lmap inst $touched_buffers {$inst getName}]]
+# The start database already holds the repair stage's port_balance_N buffers and nets, and odb
+# creates no second instance or net of a name (it returns NULL), so the port step numbers its
+# buffers on from the highest N there.
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regexp {^port_balance_(?:net_)?(\d+)$} [$object getName] -> number] && $number >= $port_arrival::inserted} {
+    set port_arrival::inserted [expr {$number + 1}]
+  }
+}
+utl::report "Port arrival: the change's port buffers are numbered from $port_arrival::inserted"
 port_arrival::run
 late_port_rehang
 read_start_parasitics
