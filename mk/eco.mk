@@ -59,7 +59,8 @@ $(LATE_KEYS)/hold2.key: $(ECO_RESULTS)/late_hold.odb FORCE
 	$(call flow_key,$@,$(ECO_RESULTS)/late_hold.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
 		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),late change)
 $(LATE_KEYS)/final.key: $(ECO_RESULTS)/late_hold2.odb FORCE
-	$(call flow_key,$@,$(ECO_RESULTS)/late_hold2.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
+	$(call flow_key,$@,$(ECO_RESULTS)/late_hold2.odb eco/late_sdc.tcl constraints/flow.sdc constraints/func.sdc \
+		flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl,$(FLOW_SETTINGS),late change)
 
 # Window of the change, chosen from the virus run of the start by worst drop and power density
 # over the bank channels and the trunk
@@ -131,20 +132,24 @@ $(ECO_RESULTS)/late_hold.odb: $(LATE_KEYS)/hold.key
 $(ECO_RESULTS)/late_hold2.odb: $(LATE_KEYS)/hold2.key
 	$(call late_hold_round,$(ECO_RESULTS)/late_hold.odb,$@,5_8_hold2)
 
+# the flow's constraints with the reference registers of the changed tree (eco/late_sdc.tcl),
 # threshold-voltage swaps for timing and then for slew (eco/late_slew.tcl, on the same extraction),
 # final report, extraction and GDS, as in the main flow
 $(ECO_DIR)/6_final.gds: $(LATE_KEYS)/final.key
 	rm -f $@ $(ECO_RESULTS)/6_* $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_*swaps.txt
 	cp $(ECO_RESULTS)/late_start.sdc $(ECO_RESULTS)/5_route.sdc
-	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+	RGR_SDC_IN=late_hold2.odb RGR_SDC_OUT=$(ECO_RESULTS)/late_final.sdc \
+		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_sdc.tcl) RUN_LOG_NAME_STEM=5_9_sdc
+	grep '^SDC' $(ECO_DIR)/logs/5_9_sdc.log
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=late_final.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_9_vt_swap
 	grep '^VT' $(ECO_DIR)/logs/5_9_vt_swap.log
-	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=late_final.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_vt_swaps.txt \
 		RGR_SLEW_LIST=$(ECO_RESULTS)/5_slew_swaps.txt \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_9_slew
 	grep '^SLEW' $(ECO_DIR)/logs/5_9_slew.log
 	cat $(ECO_RESULTS)/5_vt_swaps.txt $(ECO_RESULTS)/5_slew_swaps.txt > $(ECO_RESULTS)/5_late_swaps.txt
-	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
+	RGR_VT_IN=late_hold2.odb RGR_VT_SDC=late_final.sdc RGR_VT_LIST=$(ECO_RESULTS)/5_late_swaps.txt \
 		RGR_VT_OUT=$(ECO_RESULTS)/5_route.odb \
 		$(call ECO_ORFS,$(ECO_CORES)) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_9_vt_apply
 	grep '^VT' $(ECO_DIR)/logs/5_9_vt_apply.log

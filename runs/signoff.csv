@@ -8,20 +8,20 @@ rgr,bench_virus_put_stall_pct,0.3
 rgr,bench_virus_req_busy_pct,99.7
 rgr,bench_virus_rsp_busy_pct,99.8
 rgr,bench_virus_window_ns,2888.6
-rgr,cell_area_um2,9317.51
+rgr,cell_area_um2,9799.58
 rgr,core_area_um2,37362.1
 rgr,die_area_um2,39489.6
-rgr,excepted_endpoints,320
-rgr,exceptions,14
-rgr,hold_slack_ns,0.006519
+rgr,excepted_endpoints,13238
+rgr,exceptions,13
+rgr,hold_slack_ns,0.00674
 rgr,max_delays_ns,1.111
 rgr,period_ns,1.111
-rgr,power_mw,120.644
-rgr,setup_slack_ns,0.001616
-rgr,standard_cell_power_mw,36.9156
-rgr,synth_cells,49770
-rgr,timed_endpoints,55215
-rgr,wire_length_um,699576
+rgr,power_mw,121.869
+rgr,setup_slack_ns,0.012545
+rgr,standard_cell_power_mw,38.0758
+rgr,synth_cells,49745
+rgr,timed_endpoints,68138
+rgr,wire_length_um,704428
 rgr_eco,bench_get_latency_cycles,12
 rgr_eco,bench_stream_all_sources_gbps,28.803
 rgr_eco,bench_stream_gbps,28.803
