@@ -291,5 +291,10 @@ constraints. Each is fixed where it arises; the last column names the test.
        boundary between shift and capture, was timed in any mode, and the
        hand-off constraints carried no bound for it.
      - The shift mode leaves ``scan_en`` free, with the 4 ns input delay of
-       the other core inputs: 6 ns to its loads at the shift clock.
-     - sign-off's timing checks in the shift mode (run record r25)
+       the other core inputs against each shift clock: 6 ns to its loads at
+       the shift clock. The shift mode's bounds on ``clk`` to ``ring_clk``
+       crossings start at registers, so that they do not take the paths
+       from ``scan_en`` to the flops of ``ring_clk`` (r25 failed them by
+       4.49 ns against the 1.111 ns bound).
+     - sign-off's timing checks in the shift mode (run records r25 and
+       r26)

@@ -601,8 +601,11 @@ draw access current.
 clock. The functional constraints hold it low. The shift constraints leave it
 free, so that its paths to the scan multiplexers, the clock gates' test pins
 and the macro enable gating are timed at the shift clock: 6 ns from the port
-after its 4 ns input delay. The flow's own constraints bound it by the same
-6 ns in the functional mode, where the tree and repair are built.
+after its 4 ns input delay. It reaches the registers of both clocks, so it
+has that input delay against ``clk`` and against ``ring_clk``, and the shift
+mode's bounds on crossings between the two clocks start at registers. The
+flow's own constraints bound it by the same 6 ns in the functional mode,
+where the tree and repair are built.
 
 Floorplan
 =========
