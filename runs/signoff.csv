@@ -31,16 +31,17 @@ rgr_eco,bench_virus_put_stall_pct,0.3
 rgr_eco,bench_virus_req_busy_pct,99.7
 rgr_eco,bench_virus_rsp_busy_pct,99.8
 rgr_eco,bench_virus_window_ns,2888.6
-rgr_eco,cell_area_um2,10109.8
+rgr_eco,cell_area_um2,9802.82
 rgr_eco,core_area_um2,37362.1
 rgr_eco,die_area_um2,39489.6
-rgr_eco,excepted_endpoints,320
-rgr_eco,exceptions,14
-rgr_eco,hold_slack_ns,0.005009
+rgr_eco,excepted_endpoints,13238
+rgr_eco,exceptions,13
+rgr_eco,hold_slack_ns,0.005316
 rgr_eco,max_delays_ns,1.111
 rgr_eco,period_ns,1.111
-rgr_eco,power_mw,119.848
-rgr_eco,setup_slack_ns,0.011158
-rgr_eco,synth_cells,49770
-rgr_eco,timed_endpoints,55215
-rgr_eco,wire_length_um,728705
+rgr_eco,power_mw,121.814
+rgr_eco,setup_slack_ns,0.01131
+rgr_eco,standard_cell_power_mw,38.0201
+rgr_eco,synth_cells,49745
+rgr_eco,timed_endpoints,68138
+rgr_eco,wire_length_um,702546
