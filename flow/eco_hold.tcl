@@ -41,9 +41,58 @@ set pins_before [net_pins]
 # from placement and left r23's worst one, get a buffer halfway to them
 # (flow/eco_slew_split.tcl); a second repair_design gives the new nets the placement estimate.
 repair_design
+# Hold buffers named in RGR_HOLD_TRIM, chosen by flow/hold_trim.tcl for more hold margin than
+# they give, come out next. The pins of the buffer's input and output nets, other than its own,
+# move to one new net, hold_trim_net_N, which the repairs below time on the placement estimate
+# (the timer keeps a read net's parasitics after its pins change). As with the slew split, the
+# edit comes between two repair_design runs: before the first, the next repair stopped on
+# EST-0104 (inconsistent parasitics state). The buffer and its two nets stay until after the
+# route and then go with the slew split's emptied nets, since destroying a net with read
+# parasitics before a repair stops that repair in the same way.
+set trimmed {}
+if {[info exists ::env(RGR_HOLD_TRIM)] && $::env(RGR_HOLD_TRIM) ne ""} {
+  set trim_file [open $::env(RGR_HOLD_TRIM)]
+  set trim_names {}
+  while {[gets $trim_file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 2 || ![regexp {^hold[0-9]+$} [lindex $line 0]]} {
+      error "HOLD: trim list: unparsed line '$line'"
+    }
+    lappend trim_names [lindex $line 0]
+  }
+  close $trim_file
+  set trim_index 0
+  foreach name $trim_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "HOLD: the trim list names $name, which the database lacks"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$in_net getBTerms]] || [llength [$out_net getBTerms]]} {
+      error "HOLD: $name of the trim list has an open pin or a port on its nets"
+    }
+    while {[$block findNet hold_trim_net_$trim_index] ne "NULL"} {
+      incr trim_index
+    }
+    set joined [odb::dbNet_create $block hold_trim_net_$trim_index]
+    foreach net [list $in_net $out_net] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $joined
+      }
+    }
+    lappend trimmed [list $inst $in_net $out_net]
+  }
+  utl::report "HOLD: [llength $trimmed] hold buffers taken out, as flow/hold_trim.tcl chose"
+}
 source [file join [file dirname [info script]] eco_slew_split.tcl]
-if {[slew_split::run hold]} {
+set split [slew_split::run hold]
+if {$split || [llength $trimmed]} {
   repair_design
+}
+if {$split} {
   slew_split::report_nets hold
 }
 source [file join [file dirname [info script]] delay_cells.tcl]
@@ -92,6 +141,16 @@ if {[llength $changed_insts] || [llength $changed_nets] || [llength [route_retry
 }
 
 slew_split::drop_empty
+foreach entry $trimmed {
+  lassign $entry inst in_net out_net
+  odb::dbInst_destroy $inst
+  foreach net [list $in_net $out_net] {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+      error "HOLD: [$net getName] of a removed hold buffer has pins again"
+    }
+    odb::dbNet_destroy $net
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

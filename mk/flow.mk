@@ -159,16 +159,40 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key
 	cp $(FLOW_RESULTS)/5_route.odb $@
 
 # hold round on the repaired and routed database, timed on an extraction in a session of its own
+# Before its repairs it takes out the hold buffers that flow/hold_trim.tcl chose on the same
+# extraction: those whose removal leaves HOLD_TRIM_MARGIN ps of hold slack in the functional and
+# shift modes at both corners, whose driver keeps HOLD_TRIM_SETUP ps of setup slack, and whose
+# joined net spans at most HOLD_TRIM_SPAN um; at most HOLD_TRIM_MAX, no two on one path.
+HOLD_TRIM_MARGIN = 20
+HOLD_TRIM_SETUP = 30
+HOLD_TRIM_SPAN = 60
+HOLD_TRIM_MAX = 600
+HOLD_TRIM_SETTINGS = $(HOLD_TRIM_MARGIN) $(HOLD_TRIM_SETUP) $(HOLD_TRIM_SPAN) $(HOLD_TRIM_MAX)
+# $(1) mode, $(2) corner, and for the choice the further environment
+hold_trim = TRIM_DB=$(FLOW_RESULTS)/5_eco.odb TRIM_SPEF=$(FLOW_RESULTS)/5_hold_in.spef TRIM_MODE=$(1) TRIM_CORNER=$(2) \
+	TRIM_OUT=$(FLOW_RESULTS)/5_trim_$(1)_$(2).txt $(3) openroad -no_init -no_splash -exit $(abspath flow/hold_trim.tcl) \
+	> $(FLOW_DIR)/logs/5_5_trim_$(1)_$(2).log 2>&1
+
 $(FLOW_DIR)/hold.key: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
-		flow/route_retry.tcl flow/routing_layers.tcl,$(FLOW_SETTINGS),finishing)
+	$(call flow_key,$@,$(FLOW_DIR)/5_eco.odb flow/extract_spef.tcl flow/hold_trim.tcl flow/eco_hold.tcl flow/eco_slew_split.tcl flow/eco_state.tcl flow/delay_cells.tcl \
+		flow/route_retry.tcl flow/routing_layers.tcl constraints/flow.sdc constraints/func.sdc constraints/shift.sdc,$(FLOW_SETTINGS) | $(HOLD_TRIM_SETTINGS),finishing)
 
 $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
-	rm -f $@ $(FLOW_RESULTS)/5_hold.odb
+	rm -f $@ $(FLOW_RESULTS)/5_hold.odb $(FLOW_RESULTS)/5_trim_*.txt
 	cp $(FLOW_DIR)/5_eco.odb $(FLOW_RESULTS)/5_eco.odb
 	RGR_SPEF_IN=5_eco.odb RGR_SPEF_SDC=5_route.sdc RGR_SPEF_OUT=$(FLOW_RESULTS)/5_hold_in.spef \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/extract_spef.tcl) RUN_LOG_NAME_STEM=5_5_hold_extract
+	$(call hold_trim,flow,slow) & one=$$!; $(call hold_trim,shift,slow) & two=$$!; \
+		$(call hold_trim,shift,fast) & three=$$!; status=0; \
+		for job in $$one $$two $$three; do wait $$job || status=1; done; \
+		test $$status = 0 || { tail -n 3 $(FLOW_DIR)/logs/5_5_trim_*.log; exit 1; }
+	$(call hold_trim,flow,fast,TRIM_SELECT=$(FLOW_RESULTS)/5_hold_trim.txt TRIM_MARGIN=$(HOLD_TRIM_MARGIN) \
+		TRIM_SETUP=$(HOLD_TRIM_SETUP) TRIM_SPAN=$(HOLD_TRIM_SPAN) TRIM_MAX=$(HOLD_TRIM_MAX) \
+		TRIM_TABLES="$(foreach run,flow_slow shift_slow shift_fast,$(FLOW_RESULTS)/5_trim_$(run).txt)") \
+		|| { tail -n 3 $(FLOW_DIR)/logs/5_5_trim_flow_fast.log; exit 1; }
+	grep -h '^TRIM' $(FLOW_DIR)/logs/5_5_trim_*.log
 	$(call route_attempts,RGR_ROUTE_THREADS=$(ROUTE_CORES) RGR_HOLD_SPEF=$(FLOW_RESULTS)/5_hold_in.spef \
+		RGR_HOLD_TRIM=$(FLOW_RESULTS)/5_hold_trim.txt \
 		RGR_HOLD_DB=$(FLOW_RESULTS)/5_hold.odb $(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/eco_hold.tcl) \
 		RUN_LOG_NAME_STEM=5_5_hold,$(FLOW_DIR)/logs/5_5_hold.log,$(FLOW_DIR)/hold_rip_pins.txt)
 	grep '^HOLD' $(FLOW_DIR)/logs/5_5_hold.log
