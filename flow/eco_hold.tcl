@@ -46,9 +46,9 @@ repair_design
 # move to one new net, hold_trim_net_N, which the repairs below time on the placement estimate
 # (the timer keeps a read net's parasitics after its pins change). As with the slew split, the
 # edit comes between two repair_design runs: before the first, the next repair stopped on
-# EST-0104 (inconsistent parasitics state). The buffer and its two nets stay until after the
-# route and then go with the slew split's emptied nets, since destroying a net with read
-# parasitics before a repair stops that repair in the same way.
+# EST-0104 (inconsistent parasitics state). The buffer and its two nets stay until the repairs
+# are done, since destroying a net with read parasitics before a repair stops that repair in the
+# same way.
 set trimmed {}
 if {[info exists ::env(RGR_HOLD_TRIM)] && $::env(RGR_HOLD_TRIM) ne ""} {
   set trim_file [open $::env(RGR_HOLD_TRIM)]
@@ -118,6 +118,19 @@ foreach inst $locked {
   }
 }
 
+# The removed hold buffers and their two nets go before the route, once no repair follows: the
+# router stops on a net whose only pin is the buffer's (DRT-0222, pin not visited by any guide).
+foreach entry $trimmed {
+  lassign $entry inst in_net out_net
+  odb::dbInst_destroy $inst
+  foreach net [list $in_net $out_net] {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+      error "HOLD: [$net getName] of a removed hold buffer has pins again"
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
 # route the changed nets
 lassign [state_changes $instances_before $pins_before] changed_insts changed_nets
 foreach net $changed_nets {
@@ -141,16 +154,6 @@ if {[llength $changed_insts] || [llength $changed_nets] || [llength [route_retry
 }
 
 slew_split::drop_empty
-foreach entry $trimmed {
-  lassign $entry inst in_net out_net
-  odb::dbInst_destroy $inst
-  foreach net [list $in_net $out_net] {
-    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
-      error "HOLD: [$net getName] of a removed hold buffer has pins again"
-    }
-    odb::dbNet_destroy $net
-  }
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
