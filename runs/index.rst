@@ -37,6 +37,7 @@ r22   recovery screens s1 to s6, s6 shown     GRT         +3.1      n/r       +5
 r23   recovery flow's block: slew fails       sign-off    +1.6      0         +6.5    n/r       0       9,317       58,560     64,511
 r24   slew split on r23's hold round: PASS    sign-off    +1.6      0         +6.5    n/r       0       9,318       58,561     64,512
 r25   new layout of the mended RTL: fails     sign-off    +12.5     0         +6.7    0         0       9,800       63,133     n/r
+r26   shift bound; late change on r25: open   sign-off    +11.3     0         +5.3    n/r       0       9,803       63,162     n/r
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -71,6 +72,10 @@ block's sign-off (functional setup at SS), which failed on the shift mode's
 ``scan_en`` paths to ``ring_clk`` flops (a constraint cause), the shift-mode
 reset crossings, the cell goal and the record; its late change stopped in
 its edit.
+r26 signs off r25's block again under the mended shift constraints (SIGNOFF
+OPEN on the cell goal alone) and runs its late change; its row gives the late
+change's sign-off after the late SDC step (SIGNOFF OPEN on the cell goal and
+the record before its rows were renewed).
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
