@@ -719,7 +719,8 @@ moved 0.9 um to a leaf at the mean, and the port registers then lay from
 the repair.
 
 After the repair stage's route, a hold round (``flow/eco_hold.tcl``) times
-the routed database on an extraction made in a session of its own, repairs
+the routed database on an extraction made in a session of its own, takes
+out the hold buffers that the wires left idle (see Hold buffers), repairs
 hold with a 5 ps margin, legalizes the new buffers with every other cell
 locked and routes only the nets whose pins changed. On r15 the repair
 stage's route had left hold at -4.7 ps on 23 endpoints from a 10 ps margin
@@ -777,6 +778,17 @@ database first. On r13's final database it
 read sign-off's -3.6 ps setup and -4.8 ps hold, and one swap to SLVT took
 setup to +1.9 ps; hold on the scan links stayed at -4.8 ps, since those paths
 have no SLVT cell to give back.
+
+After the swaps for timing, a second step on the same extraction takes slew
+misses by swapping the net's driver to its SLVT twin (``eco/late_slew.tcl``,
+in the block's finishing stage and in the late change's), kept only when every
+pin of the net comes under 318 ps and the worst setup and hold slack stay at
+or above the lower of their previous value and 2 ps. It may take a register
+or a hold buffer, since there the driver is one. In r27 the hold round had
+joined a hold buffer's output to a scan input 46 um away (its downstream
+hold buffer taken out), and the HB4xp67 drove it at 339.4 ps at SS on the
+extraction where the round's placement estimate had read it under the
+limit; its SLVT twin brought it to 293.6 ps.
 
 Power grid and IR drop
 ======================
@@ -1067,6 +1079,31 @@ inside one leaf or between leaves of equal arrival, inputs of the request
 link, and SRAM inputs, whose 50 ps hold the banks' early clock covers only in
 part. So neither a lower margin nor a better tree would take many of them
 away, and the banks keep their early clock.
+
+Routing leaves some hold buffers with nothing to do. The tree stage and
+global route repair hold on the placement estimate, before the wires and the
+final tree are known, and their margins are kept on every path. On r25's
+final database, timed on sign-off's extraction, 2,922 of its 6,656 hold
+buffers had more hold slack at their output, in the functional and the
+shift mode and at both corners, than their own delay there, and 1,242 kept
+20 ps after it. The hold round therefore takes such buffers out before its
+own repair (``flow/hold_trim.tcl``). Four sessions on the round's
+extraction, one per mode and corner, measure each hold buffer's worst hold
+slack at its output, its delay (the larger of the rise and fall differences
+of the earliest arrivals at output and input) and the setup slack at its
+driver. A buffer is chosen, best first, when its slack less its delay is at
+least 20 ps in all four, its driver has at least 30 ps of setup slack for
+the longer net, and its input and output pins other than its own span at
+most 60 um; at most 600 are chosen. Removal takes a buffer's delay off
+every path through it, so once one is chosen, no hold buffer in its fan-in
+or fan-out cone can be, and no path loses two. The round joins the
+buffer's input and output nets into a new net, which its repairs time on
+the placement estimate, repairs slew and hold as before (a path that the
+joined net moved below the round's 5 ps margin gets a buffer back), and
+destroys the buffer and its old nets before the route. Tried on r25's
+repair-stage database, the round took out 600 buffers, found no hold
+violation in its repair and ended at setup +13.2 ps and hold +6.6 ps on its
+own timing.
 
 Leaf balance
 ------------

@@ -1,4 +1,5 @@
-# Late change: slew misses left by its hold round, mended by threshold-voltage swaps of the driver
+# Slew misses left by a hold round, mended by threshold-voltage swaps of the driver: the late
+# change's final stage and, since r27, the block's (mk/flow.mk)
 #
 # On r16 the hold round's route moved the net of u_getq.write_data[2]'s QN, which it did not
 # change, and sign-off read 321.9 ps at _56875_/A2 against 320 ps; the step's own extraction read

@@ -198,10 +198,11 @@ $(FLOW_DIR)/5_hold.odb: $(FLOW_DIR)/hold.key
 	grep '^HOLD' $(FLOW_DIR)/logs/5_5_hold.log
 	cp $(FLOW_RESULTS)/5_hold.odb $@
 
-# threshold-voltage swaps for the last misses, then final report, extraction and GDS with the
+# threshold-voltage swaps for the last timing misses and then for slew (eco/late_slew.tcl, the
+# late change's slew step, on the same extraction), final report, extraction and GDS with the
 # SRAMs as black boxes, from the repaired database
 $(FLOW_DIR)/final.key: $(FLOW_DIR)/5_hold.odb FORCE
-	$(call flow_key,$@,$(FLOW_DIR)/5_hold.odb flow/vt_swap.tcl flow/vt_apply.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
+	$(call flow_key,$@,$(FLOW_DIR)/5_hold.odb flow/vt_swap.tcl eco/late_slew.tcl flow/vt_apply.tcl flow/final_report.tcl,$(FLOW_SETTINGS),end)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 	rm -f $@
@@ -211,6 +212,11 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_swap.tcl) RUN_LOG_NAME_STEM=5_5_vt_swap
 	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_swap.log
 	RGR_VT_IN=5_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_vt_swaps.txt \
+		RGR_SLEW_LIST=$(FLOW_RESULTS)/5_slew_swaps.txt \
+		$(ORFS_LATE) run RUN_SCRIPT=$(abspath eco/late_slew.tcl) RUN_LOG_NAME_STEM=5_5_slew
+	grep '^SLEW' $(FLOW_DIR)/logs/5_5_slew.log
+	cat $(FLOW_RESULTS)/5_vt_swaps.txt $(FLOW_RESULTS)/5_slew_swaps.txt > $(FLOW_RESULTS)/5_final_swaps.txt
+	RGR_VT_IN=5_hold.odb RGR_VT_SDC=5_route.sdc RGR_VT_LIST=$(FLOW_RESULTS)/5_final_swaps.txt \
 		RGR_VT_OUT=$(FLOW_RESULTS)/5_route.odb \
 		$(ORFS_LATE) run RUN_SCRIPT=$(abspath flow/vt_apply.tcl) RUN_LOG_NAME_STEM=5_5_vt_apply
 	grep '^VT' $(FLOW_DIR)/logs/5_5_vt_apply.log
