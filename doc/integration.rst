@@ -9,7 +9,13 @@ responses at its east edge and hangs on the register ring at the west edge.
 These notes give the chip team what it needs to place the block, connect its
 pins and supplies, and time and power it at the top.
 
-The figures come from run r19, the final database: the late grid and
+Main's layout is run r27 (run record "r27: idle hold buffers taken out, the
+block's slew step, late change"), with release 1.0's outline and pin sides,
+and ``make handoff`` builds main's views from its final database. The figures
+in these notes are release 1.0's and have not been read again from r27; the
+README's status table gives main's signed-off figures.
+
+The figures come from run r19, release 1.0's final database: the late grid and
 clock-tree change on the signed-off block r16, judged by
 ``signoff run signoff/rgr_eco.toml --release`` with SIGNOFF PASS (30 checks
 passed, run record "r19: the late change with the port registers' branch

@@ -38,6 +38,7 @@ r23   recovery flow's block: slew fails       sign-off    +1.6      0         +6
 r24   slew split on r23's hold round: PASS    sign-off    +1.6      0         +6.5    n/r       0       9,318       58,561     64,512
 r25   new layout of the mended RTL: fails     sign-off    +12.5     0         +6.7    0         0       9,800       63,133     n/r
 r26   shift bound; late change on r25: open   sign-off    +11.3     0         +5.3    n/r       0       9,803       63,162     n/r
+r27   idle hold buffers out: PASS both        sign-off    +9.2      0         +5.1    n/r       0       9,742       62,566     n/r
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -76,6 +77,10 @@ r26 signs off r25's block again under the mended shift constraints (SIGNOFF
 OPEN on the cell goal alone) and runs its late change; its row gives the late
 change's sign-off after the late SDC step (SIGNOFF OPEN on the cell goal and
 the record before its rows were renewed).
+r27 runs r25's layout again from its hold round, which now takes out hold
+buffers that routing left idle; the block's sign-off (62,533 placed cells,
+setup +12.4 ps, hold +6.7 ps) and the late change's both ended in SIGNOFF
+PASS, and the row gives the late change's.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the

@@ -143,15 +143,15 @@ final stage alone was run again (``make late_signoff``, from 05:24):
 
 Worst paths (``make late_paths``, block against change, ps):
 
-=====  ======  =====  ======  ======================================================
-Run    Mode    Check  Slack   Endpoint
-=====  ======  =====  ======  ======================================================
-block  func    setup  +12.5   ``u_rsp.rsp_hdr[7]`` (from ``rsp_ready``), SS
-block  func    hold   +6.7    ``bank_pair[1].u_channel.capture1[124]``, FF
-change func    setup  +11.3   ``u_rsp.credit_pulse`` (from ``rsp_ready``), SS
-change func    hold   +5.3    ``bank_pair[0].u_channel.bank[1].ram_wdata[53]``, FF
-change shift   hold   +5.3    the same endpoint, FF
-=====  ======  =====  ======  ======================================================
+======  ======  =====  ======  ======================================================
+Run     Mode    Check  Slack   Endpoint
+======  ======  =====  ======  ======================================================
+block   func    setup  +12.5   ``u_rsp.rsp_hdr[7]`` (from ``rsp_ready``), SS
+block   func    hold   +6.7    ``bank_pair[1].u_channel.capture1[124]``, FF
+change  func    setup  +11.3   ``u_rsp.credit_pulse`` (from ``rsp_ready``), SS
+change  func    hold   +5.3    ``bank_pair[0].u_channel.bank[1].ram_wdata[53]``, FF
+change  shift   hold   +5.3    the same endpoint, FF
+======  ======  =====  ======  ======================================================
 
 ``signoff run signoff/rgr_eco.toml --only
 placement,power,constrained,exceptions,slack,goals,size,routing --record``
