@@ -82,9 +82,10 @@ PASS, 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults.
   bench, coverage, mutants, equiv, rtl, record passed.
 
 Our own checks ran in the same ``make signoff`` on the block's database
-before the slew step (scan shift 17 chains, four-state reset, floorplan,
-SLVT 5.09% of 62,533 cells, IR maps), all passed; on the database after it,
-see "What was not run".
+before the slew step, and ``make own_checks`` ran them again on the
+signed-off database after it (from about 19:25): scan shift through 17 chains,
+four-state reset on the RTL, synthesized and final netlists, floorplan
+targets, SLVT share and IR maps, all passed both times.
 
 Late change
 ===========
@@ -122,6 +123,11 @@ PASS, 30 passed; not applicable: antenna, rebuilt, levels, faults.
   mV before, 3.66 mV after (37.8% lower): PASS. Own checks on the change's
   database: scan shift 17 chains, four-state reset, floorplan, SLVT 5.09% of
   62,566 cells, IR maps: passed.
+
+``signoff run ... --only placement,power,constrained,exceptions,slack,goals,size,routing
+--record``, once for each configuration with its own ``--out`` (19:30 to 19:50), wrote
+the block's and the change's rows of runs/signoff.csv from r27 (goals read no bench
+figure in those partial runs, as expected).
 
 ``make handoff`` built every view from the change's final database
 (18:27; GDS 101 MB, LEF, six timing models, netlists, SPEF per corner, SDC
