@@ -1100,10 +1100,11 @@ or fan-out cone can be, and no path loses two. The round joins the
 buffer's input and output nets into a new net, which its repairs time on
 the placement estimate, repairs slew and hold as before (a path that the
 joined net moved below the round's 5 ps margin gets a buffer back), and
-destroys the buffer and its old nets before the route. Tried on r25's
+destroys the buffer and its old nets before the route. In r27, on r25's
 repair-stage database, the round took out 600 buffers, found no hold
 violation in its repair and ended at setup +13.2 ps and hold +6.6 ps on its
-own timing.
+own timing; the block then held 62,533 placed cells (r25: 63,133), and 62,566
+after the late change, which added 33.
 
 Leaf balance
 ------------
