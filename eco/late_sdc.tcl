@@ -35,6 +35,7 @@ set pins [lsort -unique [regexp -all -inline {reference_pin \[get_pins \{[^\}]*\
 if {![llength $pins]} {
   error "late_sdc: the written constraints name no reference register"
 }
-utl::report "SDC reference registers: [join $pins {; }]"
+# The logger reads braces as format fields ("argument not found"), so the names go without them.
+utl::report "SDC reference registers: [string map {\{ {} \} {}} [join $pins {; }]]"
 utl::report [format "SDC setup %.1f ps, hold %.1f ps on the change's own extraction" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
