@@ -39,6 +39,7 @@ r24   slew split on r23's hold round: PASS    sign-off    +1.6      0         +6
 r25   new layout of the mended RTL: fails     sign-off    +12.5     0         +6.7    0         0       9,800       63,133     n/r
 r26   shift bound; late change on r25: open   sign-off    +11.3     0         +5.3    n/r       0       9,803       63,162     n/r
 r27   idle hold buffers out: PASS both        sign-off    +9.2      0         +5.1    n/r       0       9,742       62,566     n/r
+r28   late change of the signed block: PASS   sign-off    +1.4      0         +5.2    n/r       0       9,743       62,578     n/r
 ====  ======================================  ==========  ========  ========  ======  ========  ======  ==========  =========  ===========
 
 n/r: not reached or not recorded in that run. (1) at the synthesized netlist,
@@ -81,6 +82,9 @@ r27 runs r25's layout again from its hold round, which now takes out hold
 buffers that routing left idle; the block's sign-off (62,533 placed cells,
 setup +12.4 ps, hold +6.7 ps) and the late change's both ended in SIGNOFF
 PASS, and the row gives the late change's.
+r28 runs the late change from r27's signed-off block (after its slew step),
+as ``make signoff`` does, and its row gives that change's sign-off (SIGNOFF
+PASS, 30 passed); the block is r27's.
 
 IR drop at placement (estimate, our own analysis with the bump sources):
 r04 read 1.63% on VDD and 1.68% on VSS at an estimated 69.0 mW, against the
@@ -90,7 +94,7 @@ specification's 2.4%. Sign-off on r09 read 2.65% on VDD and 2.41% on VSS at
 files' own grid, 1.81% on VDD and 1.80% on VSS at 118.2 mW, and on r12 1.82% on VDD and
 1.84% on VSS at 119.8 mW, and on r13 1.82% on VDD and 1.84% on VSS at 119.9 mW, and on r14
 1.84% on the worst rail at 120.1 mW, and on r15 1.84% on the worst rail at 119.9 mW, and on r16 and r17 1.82% on VDD and 1.84% on VSS at 120.0 mW, and on r18, r19 and r20 1.82% on VDD and 1.84% on VSS at 119.8 mW. In the full-load window of the virus test, r21 read 1.85% on VDD and
-1.87% on VSS at 124.69 mW, r23 and r24 1.83% on VDD and 1.79% on VSS at 120.6 mW.
+1.87% on VSS at 124.69 mW, r23 and r24 1.83% on VDD and 1.79% on VSS at 120.6 mW, r27's block 1.84% on VDD and 1.80% on VSS at 121.8 mW and r28's late change 1.83% on VDD and 1.80% on VSS at 121.7 mW.
 
 RTL checks
 ==========

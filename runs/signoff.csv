@@ -31,17 +31,17 @@ rgr_eco,bench_virus_put_stall_pct,0.3
 rgr_eco,bench_virus_req_busy_pct,99.7
 rgr_eco,bench_virus_rsp_busy_pct,99.8
 rgr_eco,bench_virus_window_ns,2888.6
-rgr_eco,cell_area_um2,9742.18
+rgr_eco,cell_area_um2,9743.07
 rgr_eco,core_area_um2,37362.1
 rgr_eco,die_area_um2,39489.6
 rgr_eco,excepted_endpoints,13238
 rgr_eco,exceptions,13
-rgr_eco,hold_slack_ns,0.005145
+rgr_eco,hold_slack_ns,0.005205
 rgr_eco,max_delays_ns,1.111
 rgr_eco,period_ns,1.111
-rgr_eco,power_mw,121.737
-rgr_eco,setup_slack_ns,0.009177
-rgr_eco,standard_cell_power_mw,37.9435
+rgr_eco,power_mw,121.744
+rgr_eco,setup_slack_ns,0.001399
+rgr_eco,standard_cell_power_mw,37.95
 rgr_eco,synth_cells,49745
 rgr_eco,timed_endpoints,68138
-rgr_eco,wire_length_um,701494
+rgr_eco,wire_length_um,701820
