@@ -9,24 +9,17 @@ responses at its east edge and hangs on the register ring at the west edge.
 These notes give the chip team what it needs to place the block, connect its
 pins and supplies, and time and power it at the top.
 
-Main's layout is run r27 (run record "r27: idle hold buffers taken out, the
-block's slew step, late change"), with release 1.0's outline and pin sides,
-and ``make handoff`` builds main's views from its final database. The figures
-in these notes are release 1.0's and have not been read again from r27; the
-README's status table gives main's signed-off figures.
-
-The figures come from run r19, release 1.0's final database: the late grid and
-clock-tree change on the signed-off block r16, judged by
-``signoff run signoff/rgr_eco.toml --release`` with SIGNOFF PASS (30 checks
-passed, run record "r19: the late change with the port registers' branch
-moved"). The hand-off views described below were built from that database.
-The change kept the outline, the pins, the supplies, the scan chains and the
-resets of r16 (run record "r16: hold round on r15's routed database"), and
-sign-off checked that logic, pins and outline are unchanged.
-The release run r20 (``make release`` from a clean clone) rebuilt this
-database byte for byte and signed it off with the same figures, and its
-hand-off views equal r19's but for date records (run record "r20: release
-run, make release from a clean clone").
+The figures in these notes come from run r28, main's final database: the
+late grid and clock-tree change on the signed-off block r27, judged by
+``signoff run signoff/rgr_eco.toml`` with SIGNOFF PASS (30 checks passed,
+run record "r28: the late change of the signed-off block (r27)"). The block
+itself was signed off with ``signoff run signoff/rgr.toml`` (SIGNOFF PASS,
+29 passed, run record "r27: idle hold buffers taken out, the block's slew
+step, late change"). ``make handoff`` built the hand-off views described
+below from r28's final database. The change kept the outline, the pins, the
+supplies, the scan chains and the resets of the block, and sign-off checked
+that logic, pins and outline are unchanged. Release 1.0's notes, with its
+own figures (r19), are those of commit 4e6f241.
 
 Outline and pins
 ================
@@ -85,18 +78,19 @@ Power and IR drop
 =================
 
 The power-virus run of the testbench keeps both links busy in almost every
-cycle, with puts and gets reaching the banks and the scoreboard full. On it
-sign-off reads the following (r19, functional mode, TT).
+cycle, with puts and gets reaching the banks and the scoreboard full.
+Sign-off counts power over its full-load window (2,888.6 ns) and reads the
+following (r28, functional mode, TT).
 
 =====================================  ==================================
-Figure                                 r19
+Figure                                 r28
 =====================================  ==================================
 Request and response link busy         99.7% and 99.8% of cycles
-Total power                            119.8 mW
-Macro cells within it                  83.7 mW
-Worst static drop, VDD                 1.82% (12.71 mV), put-buffer macro 2
-Worst static drop, VSS                 1.84% (12.88 mV), put-buffer macro 0
-Mean current per VDD pad (estimate)    21 mA (119.8 mW / 0.7 V / 8)
+Total power                            121.7 mW
+Macro cells within it                  83.8 mW
+Worst static drop, VDD                 1.83% (12.8 mV), put-buffer macro 2
+Worst static drop, VSS                 1.80% (12.6 mV), put-buffer macro 0
+Mean current per VDD pad (estimate)    22 mA (121.7 mW / 0.7 V / 8)
 =====================================  ==================================
 
 Both rails meet the 2.4% limit, since the register files have a grid of
@@ -129,20 +123,20 @@ on ``clk``).
 ============  ======  =================  ===============================
 Clock         Corner  Mean latency (ps)  Worst port register (ps)
 ============  ======  =================  ===============================
-``clk``       SS      503.3              33.2
-``clk``       TT      379.8              27.9
-``clk``       FF      310.6              24.8
-``ring_clk``  SS      137.7              8.2
-``ring_clk``  TT      100.7              5.4
-``ring_clk``  FF      79.5               4.1
+``clk``       SS      572.0              48.5
+``clk``       TT      433.0              37.3
+``clk``       FF      353.8              30.2
+``ring_clk``  SS      137.3              6.5
+``ring_clk``  TT      100.3              4.2
+``ring_clk``  FF      79.0               3.1
 ============  ======  =================  ===============================
 
-These are sign-off's figures for run r19. None of the 889 port registers
+These are sign-off's figures for run r28. None of the 890 port registers
 of ``clk`` lies more than 55.6 ps from the mean at any corner; the furthest is
-a response data register (``u_rsp.rsp_data[36]``), clocked 536.6 ps at SS.
-The timing models give the earliest and latest arrival over all clock pins
-of the tree, with the derates applied: 344.7 and 610.1 ps at ``clk`` for a
-rising edge at SS in r19's functional model.
+the response credit register (``u_rsp.credit_pulse``), clocked 523.6 ps at
+SS. The timing models give the earliest and latest arrival over all clock
+pins of the tree, with the derates applied: 409.1 and 744.2 ps at ``clk``
+for a rising edge at SS in r28's functional model.
 The
 bank clock pins are clocked early on purpose (Kelowna-RGR specification,
 Clock tree).
@@ -208,7 +202,7 @@ Scan
 Every flop is on one of 17 chains, stitched in the flow by placement.
 
 ==========  ============  ==========================  ============
-Chains      Clock         Ports                       Length (r19)
+Chains      Clock         Ports                       Length (r28)
 ==========  ============  ==========================  ============
 0 to 15     ``clk``       ``scan_in[15:0]``,          791 or 792
                           ``scan_out[15:0]``
@@ -230,7 +224,7 @@ only an inverted output, so a chain may invert. ``scan_chains.txt`` of the
 hand-off gives each chain's flops in order with their parity.
 
 Each chain ends on a register with a reset, so ``scan_out`` is known after a
-reset. The four-state reset simulation of our own checks shows that on r19's
+reset. The four-state reset simulation of our own checks shows that on r28's
 final netlist.
 
 Hand-off views
@@ -245,17 +239,18 @@ missing or empty, and when the SPEF leaves any loaded net of the database
 without parasitics. It ends by writing a ``MANIFEST`` of checksums. It ran on
 the r10 database (2 min 2 s from an empty folder with ``-j 4``), on r12's
 finished database, on r16's final database (4 min 32 s with one job and
-four threads a session), and on r19's (4 min), whose sizes the table gives.
+four threads a session), on r19's (4 min) and on r28's (5 min 15 s), whose
+sizes the table gives.
 
 ============================  ===========  =================================================
-View                          Size (r19)   Content
+View                          Size (r28)   Content
 ============================  ===========  =================================================
-``rgr.gds``                   111.5 MB     layout, the flow's merged GDS
+``rgr.gds``                   105.8 MB     layout, the flow's merged GDS
 ``rgr.lef``                   0.11 MB      abstract
 ``lib/rgr_MODE_CORNER.lib``   0.58 MB      timing model, func and shift at SS, TT and FF
-``netlist/rgr.v``             8.9 MB       netlist without fillers, decaps and taps
-``netlist/rgr_physical.v``    16.7 MB      every cell, with ``VDD`` and ``VSS``
-``spef/rgr_CORNER.spef``      132.7 MB     parasitics, SS, TT and FF
+``netlist/rgr.v``             8.4 MB       netlist without fillers, decaps and taps
+``netlist/rgr_physical.v``    16.1 MB      every cell, with ``VDD`` and ``VSS``
+``spef/rgr_CORNER.spef``      123.7 MB     parasitics, SS, TT and FF
 ``constraints/MODE.sdc``      5 kB         constraints of ``func`` and ``shift``
 ``scan_chains.txt``           0.68 MB      chain order and parity
 ``rgr_pins.csv``              0.03 MB      every signal pin with its edge and position
@@ -324,6 +319,6 @@ What was not done
 
 - The timing models and the hand-off SDC have not been tried at a top or
   compared with flat timing, since no top exists here.
-- The hand-off GDS is a copy of the GDS that r19's sign-off checked. No other
+- The hand-off GDS is a copy of the GDS that r28's sign-off checked. No other
   DRC or LVS was run on it.
 - The reference registers of the hand-off SDC are resolved at SS only.

@@ -822,7 +822,9 @@ IR analysis at placement, with an estimate of the virus power, before the
 grid is frozen. On r04 it read 1.63% on VDD and 1.68% on VSS at an estimated
 69 mW. These figures are estimates, since the activity is assumed, the clock
 tree is missing and the SRAMs draw the figures given above (Kelowna-RGR
-power grid, Drop at placement). The sign-off IR check has not been run yet.
+power grid, Drop at placement). Sign-off's IR check on the late change's
+final database (r28) reads 1.83% on VDD and 1.80% on VSS at 121.7 mW, in the
+full-load window of the virus run.
 
 Late grid and clock-tree change
 ===============================

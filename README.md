@@ -10,7 +10,7 @@ queues in two register files and a put buffer in four more. Configuration,
 status and memory BIST sit on a register ring with its own 100 MHz clock. The
 block is one flat ASAP7 design, `rgr`, at 900 MHz.
 
-![routed layout of the final database, run r27](runs/pictures/r27_late_final.png)
+![routed layout of the final database, run r28](runs/pictures/r28_late_final.png)
 
 The documents in doc/ are the Kelowna-RGR specification, the interface
 description (ports, registers and ordering rules), the integration notes for
@@ -19,13 +19,15 @@ review. The run table in runs/ lists every run.
 
 ## Status
 
-**Main is signed off at the block and after the late change** (run r27, run
-record "r27: idle hold buffers taken out, the block's slew step, late
-change"): `signoff run signoff/rgr.toml` ended in SIGNOFF PASS with 29 checks
-passed, and `signoff run signoff/rgr_eco.toml` on the late change's final
-database in SIGNOFF PASS with 30 passed. signoff/pending is empty and has
-been removed. No release has been cut from main; release 1.0 is described
-below.
+**Main is signed off at the block and after the late change.** The block is
+run r27 (run record "r27: idle hold buffers taken out, the block's slew
+step, late change"): `signoff run signoff/rgr.toml` ended in SIGNOFF PASS
+with 29 checks passed. Its late change, run from that signed-off database as
+`make signoff` runs it, is run r28 (run record "r28: the late change of the
+signed-off block (r27)"): `signoff run signoff/rgr_eco.toml` ended in
+SIGNOFF PASS with 30 passed, and the window check and our own checks on the
+changed database passed. Nothing is pending. No release has been cut from
+main; release 1.0 is described below.
 
 Main mends two defects of release 1.0's RTL and one gap in its constraints
 (design review, DR-23 to DR-25):
@@ -47,45 +49,34 @@ before the mend and passes after it, with every other run, coverage and the
 mutants unchanged (run records "b04 and b05: BIST stop at message
 boundaries, segment_lost").
 
-The layout of the mended RTL is r25's (run record "r25: new layout after the
-BIST and scan_en fixes"), from synthesis. r26 (run record "r26: r25's block
-under the mended shift constraints, its late change") signed it off again
-under the mended shift constraints, open only on the cell goal (63,133
-placed cells against 63,000), and ran the late change, whose Vt swaps now
-time the constraints sourced on the changed tree, as sign-off does (commit
-59958c1). r27 reran the block from its hold round, which now first takes out
-hold buffers that routing left idle (600 of 6,656; specification, Hold
-buffers), and the block's finishing stage now ends with the late change's
-slew step (commit f8af3f6). The late change of r27 ran from the block's
-database before that slew step, which differs from the signed-off block in
-one cell (`hold21193`, LVT where the block has SLVT; the change's own repair
-made it a BUFx2); a late change from the signed-off block has not run.
-
-The hand-off views (`make handoff`, build/handoff) were built from r27's late
-change. The integration notes still give release 1.0's figures (r19); the
-table below gives main's.
+The layout of the mended RTL comes from synthesis in r25 (run record "r25:
+new layout after the BIST and scan_en fixes"); r27 ran it again from its
+hold round, which first takes out hold buffers that routing left idle
+(specification, Hold buffers), and the block's finishing stage ends with the
+late change's slew step. The hand-off views (`make handoff`, build/handoff)
+and the integration notes' figures come from r28's final database.
 
 | Target | Specification | Measured on main | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V, 100 C | 1.111 ns | +9.2 ps setup slack after the late change; block +12.4 ps | r27 |
-| Hold at every corner | met | +5.1 ps at FF, +11.8 ps at TT, +12.5 ps at SS after the change; block +6.7, +12.9, +10.4 | r27 |
-| Scan shift mode at 100 MHz | met | +442.0 ps setup at SS, `scan_en` timed from the port at both shift clocks; hold as in the functional mode | r27 |
-| Port registers against the mean clock arrival | within 55.6 ps | 46.6 ps at SS, 35.8 at TT, 29.0 at FF (890 registers); block 40.5, 31.8, 26.8 | r27 |
-| Clock-pin slew at TT | at most 60 ps | 39.1 ps | r27 |
-| Slew of signal pins | at most 320 ps | 312.2 ps at SS, none over | r27 |
-| SLVT share of cells | at most 25% | 5.09% of the final cells (our own check) | r27 |
-| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r27 |
-| Placed cells (goal) | at most 63,000 | 62,566 after the change; block 62,533 | r27 |
-| Standard-cell power in the virus window (goal) | at most 38.9 mW | 37.94 mW of 121.74 mW after the change; block 38.01 of 121.80 | r27 |
-| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r27 |
-| Static IR drop in the virus window | at most 2.4% a rail | VDD 1.83% (12.8 mV), VSS 1.80% (12.6 mV) after the change; block 1.84% and 1.80% | r27 |
-| Late change: drop in its window | at least 10% lower on each rail | VDD 6.24 to 4.68 mV (25.1% lower), VSS 5.88 to 3.66 mV (37.8% lower), our own check on sign-off's voltage files | r27 |
-| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle from the second beat on, one idle cycle after the first) | bench test=stream, r27 |
-| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, r27 |
-| Virus load (goals) | request and response links 99.5% busy, banks 43.5% | 99.7%, 99.8%, 43.6% | bench test=virus, r27 |
-| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r27 |
-| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r27 |
-| Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, r27 |
+| Core clock at SS 0.63 V, 100 C | 1.111 ns | +1.4 ps setup slack after the late change; block +12.4 ps | r28, r27 |
+| Hold at every corner | met | +5.2 ps at FF, +9.5 ps at TT, +7.2 ps at SS after the change; block +6.7, +12.9, +10.4 | r28, r27 |
+| Scan shift mode at 100 MHz | met | +441.9 ps setup at SS after the change (block +440.1), `scan_en` timed from the port at both shift clocks; hold as in the functional mode | r28, r27 |
+| Port registers against the mean clock arrival | within 55.6 ps | 48.5 ps at SS, 37.3 at TT, 30.2 at FF (890 registers) after the change; block 40.5, 31.8, 26.8 | r28, r27 |
+| Clock-pin slew at TT | at most 60 ps | 39.1 ps after the change and on the block | r28, r27 |
+| Slew of signal pins | at most 320 ps | 312.2 ps at SS after the change (block 312.3), none over | r28, r27 |
+| SLVT share of cells | at most 25% | 5.09% of the final cells (our own check) | r28 |
+| Outline | 4:1, no pins north or south | 397.44 x 99.36 um die (39,489.6 um2), 431 pins west, 274 east; frozen against the start | r28 |
+| Placed cells (goal) | at most 63,000 | 62,578 after the change; block 62,533 | r28, r27 |
+| Standard-cell power in the virus window (goal) | at most 38.9 mW | 37.95 mW of 121.74 mW after the change; block 38.01 of 121.80 | r28, r27 |
+| Signal routing | up to M7 | M2 to M7; sign-off's deck, its routing check and the GDS comparison pass | r28, r27 |
+| Static IR drop in the virus window | at most 2.4% a rail | VDD 1.83% (12.8 mV), VSS 1.80% (12.6 mV) after the change; block 1.84% and 1.80% | r28, r27 |
+| Late change: drop in its window | at least 10% lower on each rail | VDD 6.24 to 4.66 mV (25.3% lower), VSS 5.88 to 3.80 mV (35.4% lower), our own check on sign-off's voltage files | r28 |
+| Stream of 64-byte gets | at least 28.8 GB/s | 28.8 GB/s (one beat a cycle from the second beat on, one idle cycle after the first) | bench test=stream, r28 |
+| First beat of an uncontended get | within 12 cycles | 12 cycles | bench test=latency, r28 |
+| Virus load (goals) | request and response links 99.5% busy, banks 43.5% | 99.7%, 99.8%, 43.6% | bench test=virus, r28 |
+| Memory BIST | passes | passes on the RTL and, in sign-off's gate simulation, on the final netlist | r28 |
+| Scan shift and reset on the final netlist | every chain shifts, no unknown control output after reset | 17 chains pass, 11 control outputs known (our own checks) | r28 |
+| Coverage | 90% of lines and branches | 99.7% and 99.8% | bench, r28 |
 
 The timing and power figures rest on the kit's typical-only SRAM views and are
 estimates. The design is one flat level, so flat timing is the level's own
@@ -105,16 +96,18 @@ branch moved").
 
 Open items and known weaknesses of main:
 
-- The late change of r27 started from the block's database before its slew
-  step (see above). A `make signoff` from a clean build runs it from the
-  signed-off block; that run has not been made.
 - The hold round's choice of idle hold buffers bounds the joined net's span
   (60 um) but not by its driver: one joined net, driven by an HB4xp67 46 um
   from its scan input, read 339.4 ps at SS on sign-off's extraction after
   the round's placement estimate had read it under the limit. The finishing
   stage's slew step took it to 293.6 ps by an SLVT swap.
-- Hold margin at FF is thin: +5.1 ps after the late change, the flow's 5 ps
-  hold margin, and setup at SS +9.2 ps.
+- Setup at SS is thin after the late change: +1.4 ps, against +12.4 ps on
+  the block. The worst path is in the get queue, outside the change's
+  window; the change's edits in the clock trunk move its launch clock
+  6.1 ps later and its capture clock 9.8 ps earlier (run record r28). No
+  step of the change aims for more than the Vt step's 2 ps.
+- Hold margin at FF is thin: +5.2 ps after the late change, the flow's 5 ps
+  hold margin.
 - The tree stage of r25 added 1,910 balance buffers (r24: 204): a gated
   branch of bank pair 1 sits behind the tree builder's delay chain at
   632.6 ps at SS and sets the balance floor. A patch that removes such delay
@@ -122,19 +115,16 @@ Open items and known weaknesses of main:
   `flow/clock_tree_repair.tcl` at commit 59958c1 and is not part of the
   build) lowered them to 845 at the tree stage, but its global route did not
   converge in 3 h 56 min (run record r26); not taken.
-- The late SDC step's report line of the reference registers fails in the
-  logger (braces in the message), so its log does not name them.
 - The repair stage's route stopped on DRT-1231 twice in r25 on pins that it
   had not touched (`u_bank_array.trunk_lane0[101]$_DFF_P_/D`,
   `u_ring.u_bridge.response_data[29]$_SDFF_PP0_/SI`); they are not in
   flow/eco_known_pins.txt, which is an input of the repair stage's key.
 - The detailed router's incremental mode builds and checks every region of
-  the die in its first passes: each route after an edit takes 35 to 40 min
-  and about 36 GB, however few nets changed. Not changed.
+  the die in its first passes: each route after an edit takes 32 to 41 min
+  and 36 to 39 GB, however few nets changed (r27, r28). Not changed.
 - The repair stage's port step edits clock nets in odb and then times them
   on the extraction's old wires (STA-1651). The hold round and sign-off
   time the routed result on fresh extractions. Not changed.
-- The integration notes give release 1.0's figures (r19), not main's.
 - The region code of the breakdown script repeats that of the clock report
   (`scripts/cell_breakdown.tcl`, `scripts/clock_report.tcl`); the clock
   report is an input of the tree stage's key.
